@@ -1,0 +1,145 @@
+==========================
+Nosean-CHEST design review
+==========================
+
+The plan was reviewed before design work, against the requirements alone, by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Rows R1 to R10 are the faults it
+found. Rows A1 to A5 are faults of the reviewed plan that came to light while the specification and
+the reference model were worked out. Each of them changed the architecture. The specification
+carries every fix below, and a run marked open has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Tap sums overflow the 16-bit tap word. A full-scale tap adds about 16,256 per segment, so a
+       16-bit sum passes 32,767 at the third segment, and keeping the full 19-bit sums would need 76
+       bits per word where the tap file has 64.
+     - serious
+     - Every correlator output is rounded half-up and saturated to 12 bits before the add. Eight
+       addends of at most 2,048 fit 16 bits, so the sum never saturates.
+     - ``saturation`` run (case ``full_scale``), bit-exact against the model
+   * - R2
+     - Contributing segments leak between transmit polarizations. Sixteen windows need chip 2,048,
+       which is not captured, and 8 + 7 segments give 15 h0 + (8 - 7) h1, a floor at -23.5 dB.
+     - minor
+     - Only segments whose windows and channel history lie inside their own repetition contribute,
+       the same ones in both repetitions (now segments 1, 3, 4 and 6, see A1).
+     - model test with transmit polarization 1 silent, ``polarization`` run (case ``tx1_silent``)
+   * - R3
+     - A stall in the cycle after an SRAM read loses the word. The read register holds while
+       ``advance`` is low, the macro model drives X in the next cycle without a read, and the word
+       is gone.
+     - serious
+     - A hold register on every pipeline read port catches a word returned in a stall cycle.
+     - ``read_stalls`` run
+   * - R4
+     - The FFT send cannot stop. With ``fft_tx_ready`` low for 10 cycles at tap 40 the reads go on
+       and about eight taps are overwritten. An equalizer stall while the link hands over a beat
+       sends it twice. Eight noise multipliers cannot keep up with one beat per cycle.
+     - serious
+     - The link registers leave ``advance`` and follow their handshake. Tap reads are started on
+       credits, at most one every second cycle.
+     - ``backpressure`` and ``workload`` runs
+   * - R5
+     - A ``clk_bb`` reset during the FFT exchange leaves the FFT out of frame. After 57 of 128 taps
+       the FFT keeps a partial frame that the next field's taps complete. A reset at bin 200 leaves
+       bins 200 to 511 waiting.
+     - serious
+     - ``fft_tx_valid`` is low in reset, ``fft_tx_first`` and ``fft_rx_first`` mark the frames, and
+       returned beats are discarded until the block's own frame starts. ``fft_flush`` (A2) completes
+       the fix.
+     - ``resets_bb`` run, resets in the send and in the return
+   * - R6
+     - A start written during a ``clk_bb`` reset is acknowledged and then lost, or run, depending on
+       the phase of two asynchronous events.
+     - serious
+     - The plan held ``cfg_ack`` on a crossed reset status. This is replaced by the four-phase start
+       of A4.
+     - ``start_in_reset`` run
+   * - R7
+     - The through-bus drops the decoder's beats during a ``clk_bb`` reset, because its valid
+       register resets and the bus has no ready.
+     - serious
+     - The bus stage has no reset, and its valid register loads ``thru_in_valid`` every cycle.
+     - ``thru`` run
+   * - R8
+     - The correlator's undelayed branch is seven adders in one cycle, about 810 ps at SS against
+       about 730 ps available.
+     - serious
+     - A register on both branches after every second stage, with the latency in the sequencer.
+     - placed timing at SS in the trial netlist (open)
+   * - R9
+     - Hold at FF is not budgeted. SRAM inputs need about 63 ps against about 45 ps of clock-to-Q,
+       and the 6,600 direct hops of the delay lines have about 17 ps of margin across gated branches
+       that the 80 ps skew target allows to differ by far more.
+     - serious
+     - Hold buffers are budgeted in the macro channels. Delay-line clock gates are grouped by bit,
+       so only one hop in 32 crosses branches.
+     - hold at FF in the first routed run, with the hold-buffer count (open)
+   * - R10
+     - The ``advance`` budget used 25 ps for the gated branch and 20 ps for gate setup, where the
+       kit gives about 70 ps and 57 ps.
+     - minor
+     - Budget corrected. 691 ps remain against about 300 ps expected.
+     - placed timing of the ``advance`` paths at SS (open)
+   * - A1
+     - With segments 1 to 6 of each repetition the overlaps of each window with its neighbours do
+       not cancel. The products with the following segment sum to -1 for (Ga, Gb) and to -1 for
+       (Gb, Ga). One noiseless path at tap 0 or tap 127 leaves Golay sidelobes of up to 88 against a
+       peak of 1,536 in the reference model, which corrupt Rn and H.
+     - serious
+     - Only segments 1, 3, 4 and 6 contribute (gain 1,024 chips, eight addends). Their neighbour
+       products cancel exactly, and the model's single-path test shows zero sidelobes.
+     - model test, ``polarization`` run (case ``single_path``)
+   * - A2
+     - After a ``clk_bb`` reset between tap 127 and bin 0, the FFT, which is not reset, still owes
+       the aborted frame. Its bin 0 carries ``fft_rx_first`` and cannot be told from the new
+       frame's, so every later field is one frame behind, or the send hangs if the FFT cannot take
+       taps while its output is blocked.
+     - serious
+     - New output ``fft_flush``, high throughout a ``clk_bb`` reset. The FFT discards every tap and
+       bin of this block while it is high.
+     - ``resets_bb`` run, reset between tap 127 and bin 0
+   * - A3
+     - Capture has no start-of-field mark. A ``clk_bb`` reset after 300 beats leaves the source,
+       which is not in reset, holding beat 300. The next field stores it as beat 0, and every later
+       field is misaligned.
+     - serious
+     - New input ``cap_first`` on beat 0 of every field. In the capture phase beats are accepted
+       and discarded until it arrives.
+     - ``resets_bb`` run, source continuing across the reset in capture
+   * - A4
+     - With the start crossing as a pulse, a start written in the ``clk_cfg`` cycles before the
+       ``clk_bb`` reset status has crossed (two synchronizer stages) is acknowledged although
+       ``clk_bb`` is in reset, and lost. A reset pulse shorter than two ``clk_cfg`` cycles may not be
+       seen at all.
+     - serious
+     - The start is a level request held across the crossing (four-phase). ``cfg_ack`` is given
+       only after ``clk_bb`` returns a synchronized indication that it took the start. A start
+       written during a field or a ``clk_bb`` reset is held until the engine can take it.
+     - ``start_in_reset`` run
+   * - A5
+     - The reset synchronizer's output falls asynchronously but drives synchronous-reset logic and
+       live ports (``fft_tx_valid``). These can go metastable or see the reset a cycle apart, which
+       corrupts the FFT's frame. A zero-delay simulation hides it.
+     - serious
+     - In each domain two plain flops follow the reset synchronizer, so assertion is synchronous as
+       well as release. The domain reset follows the pin by two to five clock edges.
+     - crossings check at sign-off, ``resets_bb`` and ``reset_cfg`` runs
+
+The review also checked these and found them sound: the MMSE weight, the adjugate and the
+cancelling determinant, the products per bin against the multiplier slots of a lane, the
+4,300-cycle rate, the 104-bit weight word and its read mapping, the four-cycle equalizer read, area
+and channel fit, pin counts per edge, the port budgets, the through-bus budget, the reach of
+``advance``, the gated-flop share and scan shift.
+
+Static IR drop was not checked, because the plan gave no strap widths or pitches. The power-grid
+script now fixes them, and the drop is judged at sign-off.
