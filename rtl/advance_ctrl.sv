@@ -11,22 +11,26 @@ module advance_ctrl (
 
   // SOURCE REGISTERS
   // The FFT return and the smoother keep their own copies of the last two flags, and the weight
-  // store its own request register. The keep attribute stops synthesis from merging the copies.
-  (* keep *) logic eq_request;
-  (* keep *) logic hold_valid;
-  (* keep *) logic needs_bin;
+  // store its own request register. The keep attribute stops synthesis from merging the two
+  // request registers, which load the same pin.
+  logic eq_request;
+  logic hold_valid;
+  logic needs_bin;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       eq_request <= 1'b0;
-      hold_valid <= 1'b0;
-      needs_bin <= 1'b0;
-    end else if (load) begin
+    end else begin
       eq_request <= eq_rd_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | load) begin
       hold_valid <= 1'b0;
       needs_bin <= 1'b0;
     end else begin
-      eq_request <= eq_rd_req;
       hold_valid <= (hold_valid & ~(advance & needs_bin)) | refill;
       if (advance) begin
         needs_bin <= needs_on_advance;

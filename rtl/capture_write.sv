@@ -29,6 +29,11 @@ module capture_write (
   logic [9:0]  beat;
   logic        take;
   logic        write;
+  logic        capturing;
+  logic        pin_take;
+  logic        pin_framed;
+  logic [9:0]  pin_count;
+  logic        pin_last;
 
   // INPUT REGISTERS
   always_ff @(posedge clk) begin
@@ -52,23 +57,44 @@ module capture_write (
     .q       (data_q)
   );
 
-  // FRAMING
-  // The ready register falls one cycle after beat 1023 is registered, so one more
-  // beat can be accepted. It is dropped with any beat before cap_first.
-  assign beat = framed ? count : 10'd0;
-  assign take = valid_q & ready_q & cap_ready & (framed | first_q);
-  assign done = take & (beat == 10'd1023);
-  assign write = take & beat[0];
+  // FRAMING AT THE PINS
+  // The ready register must fall at the edge that transfers beat 1023, so the
+  // transfers are counted at the pins as well as behind the input registers.
+  // Otherwise the next field's first beat would be accepted and dropped.
+  assign pin_take = cap_valid & cap_ready;
+  assign pin_last = pin_take & pin_framed & (pin_count == 10'd1023);
+
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      pin_framed <= 1'b0;
+      pin_count <= 10'd0;
+    end else if (pin_take & (pin_framed | cap_first)) begin
+      pin_framed <= ~pin_last;
+      pin_count <= pin_framed ? pin_count + 10'd1 : 10'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cap_ready <= 1'b0;
-      framed <= 1'b0;
     end else if (start) begin
       cap_ready <= 1'b1;
+    end else if (pin_last) begin
+      cap_ready <= 1'b0;
+    end
+  end
+
+  // FRAMING BEHIND THE INPUT REGISTERS
+  assign beat = framed ? count : 10'd0;
+  assign take = valid_q & ready_q & (framed | first_q);
+  assign done = take & (beat == 10'd1023);
+  assign write = take & beat[0];
+  assign capturing = cap_ready | framed;
+
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
       framed <= 1'b0;
     end else if (take) begin
-      cap_ready <= ~done;
       framed <= ~done;
     end
   end
@@ -121,7 +147,7 @@ module capture_write (
       ram_ce_r0 <= 1'b0;
       ram_ce_r1 <= 1'b0;
       ram_we <= 1'b0;
-    end else if (cap_ready) begin
+    end else if (capturing) begin
       ram_ce_r0 <= write & ~beat[9];
       ram_ce_r1 <= write & beat[9];
       ram_we <= 1'b1;
@@ -133,8 +159,8 @@ module capture_write (
   end
 
   always_ff @(posedge clk) begin
-    if (cap_ready ? write : advance & read) begin
-      ram_addr <= cap_ready ? beat[8:1] : read_word[7:0];
+    if (capturing ? write : advance & read) begin
+      ram_addr <= capturing ? beat[8:1] : read_word[7:0];
     end
   end
 

@@ -115,19 +115,21 @@ module fft_send (
   end
 
   // OUTPUT REGISTER
-  gated_register #(.WIDTH(130)) u_output (
+  gated_register #(.WIDTH(129)) u_output (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (pop),
-    .d       (head),
-    .q       ({last, fft_tx_first, fft_tx_data})
+    .d       ({head[129], head[127:0]}),
+    .q       ({last, fft_tx_data})
   );
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fft_tx_valid <= 1'b0;
+      fft_tx_first <= 1'b0;
     end else if (pop) begin
       fft_tx_valid <= 1'b1;
+      fft_tx_first <= head[128];
     end else if (fft_tx_ready) begin
       fft_tx_valid <= 1'b0;
     end

@@ -50,10 +50,10 @@ module front (
   logic [63:0] cap_rdata_r0 [2];
   logic [63:0] cap_rdata_r1 [2];
   logic [15:0] chip [2];
-  logic [14:0] ca_i [2];
-  logic [14:0] ca_q [2];
-  logic [14:0] cb_i [2];
-  logic [14:0] cb_q [2];
+  logic [14:2] ca_i [2];
+  logic [14:2] ca_q [2];
+  logic [14:2] cb_i [2];
+  logic [14:2] cb_q [2];
   logic        tap_ren [2];
   logic [6:0]  tap_raddr [2];
   logic [63:0] tap_rdata [2];

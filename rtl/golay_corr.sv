@@ -5,10 +5,10 @@ module golay_corr (
   input  logic        advance,
   input  logic        run,
   input  logic [15:0] chip,             // I in [7:0], Q in [15:8]
-  output logic [14:0] ca_i,
-  output logic [14:0] ca_q,
-  output logic [14:0] cb_i,
-  output logic [14:0] cb_q
+  output logic [14:2] ca_i,             // bits 1 and 0 never reach the rounded tap addend
+  output logic [14:2] ca_q,
+  output logic [14:2] cb_i,
+  output logic [14:2] cb_q
 );
 
   logic shift;
@@ -48,8 +48,8 @@ module golay_corr (
     logic signed [13:0] a6_delayed;
     logic signed [14:0] a7;
     logic signed [14:0] b7;
-    logic signed [14:0] a7_q;
-    logic signed [14:0] b7_q;
+    logic [14:2]        a7_q;
+    logic [14:2]        b7_q;
 
     assign x = chip[8*c +: 8];
 
@@ -158,11 +158,11 @@ module golay_corr (
     assign a7 = 15'(a6_delayed) - 15'(b6_q);
     assign b7 = 15'(a6_delayed) + 15'(b6_q);
 
-    gated_register #(.WIDTH(30)) u_stage7 (
+    gated_register #(.WIDTH(26)) u_stage7 (
       .clk     (clk),
       .scan_en (scan_en),
       .enable  (shift),
-      .d       ({a7, b7}),
+      .d       ({a7[14:2], b7[14:2]}),
       .q       ({a7_q, b7_q})
     );
   end

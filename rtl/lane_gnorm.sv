@@ -3,7 +3,8 @@ module lane_gnorm (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        advance,
-  input  logic [3:0]  slot,
+  input  logic        slot_step,
+  input  logic [3:0]  slot_next,
   input  logic [35:0] row0_g0_i,
   input  logic [35:0] row0_g0_q,
   input  logic [35:0] row0_g1_i,
@@ -51,10 +52,69 @@ module lane_gnorm (
     return shifted[18:0];
   endfunction
 
-  // Slots 8 to 13 serve row 0 and slots 0 to 5 serve row 1.
-  logic row1;
+  // SCHEDULE
+  typedef struct packed {
+    logic       shift_load;
+    logic       shift_row1;
+    logic [7:0] round_pick;     // g_t1 I, g_t1 Q, g_t0 I, g_t0 Q of row 0, then of row 1
+    logic [7:0] result_load;    // same order
+  } control_t;
 
-  assign row1 = !slot[3];
+  // Row 0 uses slots 10 to 15 and row 1 slots 2 to 7.
+  function automatic control_t schedule(input logic [3:0] slot);
+    control_t c;
+    c = '0;
+    case (slot)
+      4'd10: c.shift_load = 1'b1;
+      4'd11: c.round_pick = 8'b0000_0001;
+      4'd12: begin
+        c.round_pick = 8'b0000_0010;
+        c.result_load = 8'b0000_0001;
+      end
+      4'd13: begin
+        c.round_pick = 8'b0000_0100;
+        c.result_load = 8'b0000_0010;
+      end
+      4'd14: begin
+        c.round_pick = 8'b0000_1000;
+        c.result_load = 8'b0000_0100;
+      end
+      4'd15: c.result_load = 8'b0000_1000;
+      4'd2: begin
+        c.shift_load = 1'b1;
+        c.shift_row1 = 1'b1;
+      end
+      4'd3: c.round_pick = 8'b0001_0000;
+      4'd4: begin
+        c.round_pick = 8'b0010_0000;
+        c.result_load = 8'b0001_0000;
+      end
+      4'd5: begin
+        c.round_pick = 8'b0100_0000;
+        c.result_load = 8'b0010_0000;
+      end
+      4'd6: begin
+        c.round_pick = 8'b1000_0000;
+        c.result_load = 8'b0100_0000;
+      end
+      4'd7: c.result_load = 8'b1000_0000;
+      default: begin
+      end
+    endcase
+    return c;
+  endfunction
+
+  control_t ctrl;
+
+  gated_register #(
+    .WIDTH ($bits(control_t))
+  ) u_ctrl (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (slot_step),
+    .d       (schedule(slot_next)),
+    .q       (ctrl)
+  );
 
   // NORMALIZATION SHIFT
   logic [35:0] g0_i;
@@ -63,39 +123,42 @@ module lane_gnorm (
   logic [35:0] g1_q;
   logic [4:0]  shift_g;
 
-  assign g0_i = row1 ? row1_g0_i : row0_g0_i;
-  assign g0_q = row1 ? row1_g0_q : row0_g0_q;
-  assign g1_i = row1 ? row1_g1_i : row0_g1_i;
-  assign g1_q = row1 ? row1_g1_q : row0_g1_q;
+  assign g0_i = ctrl.shift_row1 ? row1_g0_i : row0_g0_i;
+  assign g0_q = ctrl.shift_row1 ? row1_g0_q : row0_g0_q;
+  assign g1_i = ctrl.shift_row1 ? row1_g1_i : row0_g1_i;
+  assign g1_q = ctrl.shift_row1 ? row1_g1_q : row0_g1_q;
 
   always_ff @(posedge clk) begin
-    if (advance && slot[2:0] == 3'd0) begin
+    if (advance && ctrl.shift_load) begin
       shift_g <= norm_shift(mag1(g0_i) | mag1(g0_q) | mag1(g1_i) | mag1(g1_q));
     end
   end
 
   // ROUNDING SHIFT
-  logic [35:0] round_in;
-  logic [18:0] half;
-  logic        half_load;
+  logic [7:0][35:0] entry;
+  logic [7:0]       round_pick;
+  logic [35:0]      round_in;
+  logic [18:0]      half;
+
+  assign round_pick = ctrl.round_pick;
+
+  assign entry = {row1_g0_q, row1_g0_i, row1_g1_q, row1_g1_i, row0_g0_q, row0_g0_i, row0_g1_q, row0_g1_i};
 
   always_comb begin
-    case (slot[2:0])
-      3'd1: round_in = g1_i;
-      3'd2: round_in = g1_q;
-      3'd3: round_in = g0_i;
-      default: round_in = g0_q;
-    endcase
+    round_in = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (round_pick[k]) begin
+        round_in = round_in | entry[k];
+      end
+    end
   end
-
-  assign half_load = slot[2:0] == 3'd1 || slot[2:0] == 3'd2 || slot[2:0] == 3'd3 || slot[2:0] == 3'd4;
 
   gated_register #(
     .WIDTH (19)
   ) u_half (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (advance && half_load),
+    .enable  (advance && ctrl.round_pick != 8'd0),
     .d       (half_shift(round_in, shift_g)),
     .q       (half)
   );
@@ -114,7 +177,7 @@ module lane_gnorm (
   ) u_row0_gn1_i (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (advance && slot == 4'd10),
+    .enable  (advance && ctrl.result_load[0]),
     .d       (rounded),
     .q       (row0_gn1_i)
   );
@@ -124,7 +187,7 @@ module lane_gnorm (
   ) u_row0_gn1_q (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (advance && slot == 4'd11),
+    .enable  (advance && ctrl.result_load[1]),
     .d       (rounded),
     .q       (row0_gn1_q)
   );
@@ -134,7 +197,7 @@ module lane_gnorm (
   ) u_row0_gn0_i (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (advance && slot == 4'd12),
+    .enable  (advance && ctrl.result_load[2]),
     .d       (rounded),
     .q       (row0_gn0_i)
   );
@@ -144,7 +207,7 @@ module lane_gnorm (
   ) u_row0_gn0_q (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (advance && slot == 4'd13),
+    .enable  (advance && ctrl.result_load[3]),
     .d       (rounded),
     .q       (row0_gn0_q)
   );
@@ -154,7 +217,7 @@ module lane_gnorm (
   ) u_row1_gn1_i (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (advance && slot == 4'd2),
+    .enable  (advance && ctrl.result_load[4]),
     .d       (rounded),
     .q       (row1_gn1_i)
   );
@@ -164,7 +227,7 @@ module lane_gnorm (
   ) u_row1_gn1_q (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (advance && slot == 4'd3),
+    .enable  (advance && ctrl.result_load[5]),
     .d       (rounded),
     .q       (row1_gn1_q)
   );
@@ -174,7 +237,7 @@ module lane_gnorm (
   ) u_row1_gn0_i (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (advance && slot == 4'd4),
+    .enable  (advance && ctrl.result_load[6]),
     .d       (rounded),
     .q       (row1_gn0_i)
   );
@@ -184,7 +247,7 @@ module lane_gnorm (
   ) u_row1_gn0_q (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (advance && slot == 4'd5),
+    .enable  (advance && ctrl.result_load[7]),
     .d       (rounded),
     .q       (row1_gn0_q)
   );

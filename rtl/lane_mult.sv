@@ -93,10 +93,8 @@ module lane_mult #(
   assign a_ext = {a[AW-1], a};
   assign a_twice = {a, 1'b0};
 
-  always_comb begin
-    for (int i = 0; i < DIGITS; i++) begin
-      partial[i] = (({(AW + 1){one[i]}} & a_ext) | ({(AW + 1){two[i]}} & a_twice)) ^ {(AW + 1){neg[i]}};
-    end
+  for (genvar i = 0; i < DIGITS; i++) begin : g_partial
+    assign partial[i] = (({(AW + 1){one[i]}} & a_ext) | ({(AW + 1){two[i]}} & a_twice)) ^ {(AW + 1){neg[i]}};
   end
 
   logic                   first_positive;

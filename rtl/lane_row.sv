@@ -5,7 +5,8 @@ module lane_row #(
   input  logic        clk,
   input  logic        scan_en,
   input  logic        advance,
-  input  logic [3:0]  slot,
+  input  logic        slot_step,
+  input  logic [3:0]  slot_next,
   input  logic [17:0] adj00,
   input  logic [17:0] adj11,
   input  logic [17:0] adj01_q,
@@ -14,7 +15,7 @@ module lane_row #(
   input  logic [17:0] adj_i_late,
   input  logic [63:0] h_early,      // h0t in [31:0], h1t in [63:32]
   input  logic [63:0] h_late,
-  input  logic [17:0] gn0_i,        // normalized g_t0, g_t1 of this row
+  input  logic [17:0] gn0_i,        // normalized g_t0 and g_t1 of this row
   input  logic [17:0] gn0_q,
   input  logic [17:0] gn1_i,
   input  logic [17:0] gn1_q,
@@ -25,114 +26,188 @@ module lane_row #(
   output logic [35:0] beta
 );
 
-  // Row 1 runs the schedule of row 0 eight cycles later.
-  logic [3:0] row_slot;
+  // SCHEDULE
+  // Multiplicands in one-hot order: adj11, adj01 Q, early I, adj00, adj10 Q, late I, then
+  // the normalized g_t1 I, g_t1 Q, g_t0 I, g_t0 Q for beta.
+  localparam logic [9:0] ADJ11 = 10'b00_0000_0001;
+  localparam logic [9:0] ADJ01_Q = 10'b00_0000_0010;
+  localparam logic [9:0] ADJ_I_EARLY = 10'b00_0000_0100;
+  localparam logic [9:0] ADJ00 = 10'b00_0000_1000;
+  localparam logic [9:0] ADJ10_Q = 10'b00_0001_0000;
+  localparam logic [9:0] ADJ_I_LATE = 10'b00_0010_0000;
+  localparam logic [9:0] GN1_I = 10'b00_0100_0000;
+  localparam logic [9:0] GN1_Q = 10'b00_1000_0000;
+  localparam logic [9:0] GN0_I = 10'b01_0000_0000;
+  localparam logic [9:0] GN0_Q = 10'b10_0000_0000;
 
-  assign row_slot = {slot[3] ^ ROW, slot[2:0]};
+  // Channel components: h0t I, h0t Q, h1t I, h1t Q of the early copy, then of the late copy.
+  localparam logic [7:0] H0_I_EARLY = 8'b0000_0001;
+  localparam logic [7:0] H0_Q_EARLY = 8'b0000_0010;
+  localparam logic [7:0] H1_I_EARLY = 8'b0000_0100;
+  localparam logic [7:0] H1_Q_EARLY = 8'b0000_1000;
+  localparam logic [7:0] H0_I_LATE = 8'b0001_0000;
+  localparam logic [7:0] H0_Q_LATE = 8'b0010_0000;
+  localparam logic [7:0] H1_I_LATE = 8'b0100_0000;
+  localparam logic [7:0] H1_Q_LATE = 8'b1000_0000;
 
-  // PRODUCT SCHEDULE
-  logic [15:0] h0_i_early;
-  logic [15:0] h0_q_early;
-  logic [15:0] h1_i_early;
-  logic [15:0] h1_q_early;
-  logic [15:0] h0_i_late;
-  logic [15:0] h0_q_late;
-  logic [15:0] h1_i_late;
-  logic [15:0] h1_q_late;
-  logic [17:0] mult_a;
-  logic [15:0] mult_b;
-  logic        mult_negate;
+  typedef struct packed {
+    logic [9:0] mult_a;
+    logic [7:0] mult_b;
+    logic       negate;
+    logic       acc_first;
+    logic [4:0] result_load;    // g_t1 I, g_t1 Q, beta, g_t0 I, g_t0 Q
+  } control_t;
 
-  assign h0_i_early = h_early[15:0];
-  assign h0_q_early = h_early[31:16];
-  assign h1_i_early = h_early[47:32];
-  assign h1_q_early = h_early[63:48];
-  assign h0_i_late = h_late[15:0];
-  assign h0_q_late = h_late[31:16];
-  assign h1_i_late = h_late[47:32];
-  assign h1_q_late = h_late[63:48];
-
-  always_comb begin
-    mult_a = adj11;
-    mult_b = h1_i_early;
-    mult_negate = 1'b0;
-    case (row_slot)
-      // g_t1 I
-      4'd6: begin
-        mult_a = adj11;
-        mult_b = h1_i_early;
-      end
+  // Slots are those of row 0; row 1 runs the same schedule eight cycles later. Each entry
+  // takes three products in a row, and the four slots between the two halves carry beta of
+  // the previous bin, so the one carry-save accumulator serves all five sums.
+  function automatic control_t schedule(input logic [3:0] slot);
+    control_t c;
+    c = '0;
+    case (slot)
+      // g_t1 I = h0t I n + h0t Q m + h1t I adj11
       4'd7: begin
-        mult_a = adj01_q;
-        mult_b = h0_q_early;
+        c.mult_a = ADJ11;
+        c.mult_b = H1_I_EARLY;
       end
       4'd8: begin
-        mult_a = adj_i_early;
-        mult_b = h0_i_early;
+        c.mult_a = ADJ01_Q;
+        c.mult_b = H0_Q_EARLY;
       end
-      // g_t1 Q
       4'd9: begin
-        mult_a = adj11;
-        mult_b = h1_q_early;
-        mult_negate = 1'b1;
+        c.mult_a = ADJ_I_EARLY;
+        c.mult_b = H0_I_EARLY;
       end
+      // g_t1 Q = h0t I m - h0t Q n - h1t Q adj11
       4'd10: begin
-        mult_a = adj01_q;
-        mult_b = h0_i_early;
+        c.mult_a = ADJ11;
+        c.mult_b = H1_Q_EARLY;
+        c.negate = 1'b1;
       end
-      4'd15: begin
-        mult_a = adj_i_early;
-        mult_b = h0_q_early;
-        mult_negate = 1'b1;
-      end
-      // beta of the previous bin
       4'd11: begin
-        mult_a = gn1_i;
-        mult_b = h1_i_late;
+        c.mult_a = ADJ01_Q;
+        c.mult_b = H0_I_EARLY;
       end
       4'd12: begin
-        mult_a = gn1_q;
-        mult_b = h1_q_late;
-        mult_negate = 1'b1;
+        c.mult_a = ADJ_I_EARLY;
+        c.mult_b = H0_Q_EARLY;
+        c.negate = 1'b1;
       end
+      // beta of the previous bin
       4'd13: begin
-        mult_a = gn0_i;
-        mult_b = h0_i_late;
+        c.mult_a = GN1_I;
+        c.mult_b = H1_I_LATE;
       end
       4'd14: begin
-        mult_a = gn0_q;
-        mult_b = h0_q_late;
-        mult_negate = 1'b1;
+        c.mult_a = GN1_Q;
+        c.mult_b = H1_Q_LATE;
+        c.negate = 1'b1;
       end
-      // g_t0 I
+      4'd15: begin
+        c.mult_a = GN0_I;
+        c.mult_b = H0_I_LATE;
+      end
       4'd0: begin
-        mult_a = adj00;
-        mult_b = h0_i_early;
+        c.mult_a = GN0_Q;
+        c.mult_b = H0_Q_LATE;
+        c.negate = 1'b1;
       end
+      // g_t0 I = h0t I adj00 + h1t I n + h1t Q adj10 Q
       4'd1: begin
-        mult_a = adj10_q;
-        mult_b = h1_q_late;
+        c.mult_a = ADJ10_Q;
+        c.mult_b = H1_Q_LATE;
       end
       4'd2: begin
-        mult_a = adj_i_late;
-        mult_b = h1_i_late;
+        c.mult_a = ADJ_I_LATE;
+        c.mult_b = H1_I_LATE;
       end
-      // g_t0 Q
       4'd3: begin
-        mult_a = adj00;
-        mult_b = h0_q_late;
-        mult_negate = 1'b1;
+        c.mult_a = ADJ00;
+        c.mult_b = H0_I_LATE;
       end
+      // g_t0 Q = -h0t Q adj00 + h1t I adj10 Q - h1t Q n
       4'd4: begin
-        mult_a = adj10_q;
-        mult_b = h1_i_late;
+        c.mult_a = ADJ00;
+        c.mult_b = H0_Q_LATE;
+        c.negate = 1'b1;
+      end
+      4'd5: begin
+        c.mult_a = ADJ10_Q;
+        c.mult_b = H1_I_LATE;
       end
       default: begin
-        mult_a = adj_i_late;
-        mult_b = h1_q_late;
-        mult_negate = 1'b1;
+        c.mult_a = ADJ_I_LATE;
+        c.mult_b = H1_Q_LATE;
+        c.negate = 1'b1;
       end
     endcase
+
+    // accumulation two slots after issue, sum one slot after the last product
+    case (slot)
+      4'd9: begin
+        c.acc_first = 1'b1;
+        c.result_load = 5'b1_0000;
+      end
+      4'd12: begin
+        c.acc_first = 1'b1;
+        c.result_load = 5'b0_0001;
+      end
+      4'd15: begin
+        c.acc_first = 1'b1;
+        c.result_load = 5'b0_0010;
+      end
+      4'd3: begin
+        c.acc_first = 1'b1;
+        c.result_load = 5'b0_0100;
+      end
+      4'd6: begin
+        c.acc_first = 1'b1;
+        c.result_load = 5'b0_1000;
+      end
+      default: begin
+      end
+    endcase
+    return c;
+  endfunction
+
+  control_t ctrl;
+
+  gated_register #(
+    .WIDTH ($bits(control_t))
+  ) u_ctrl (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (slot_step),
+    .d       (schedule({slot_next[3] ^ ROW, slot_next[2:0]})),
+    .q       (ctrl)
+  );
+
+  // PRODUCTS
+  logic [9:0][17:0] multiplicand;
+  logic [7:0][15:0] component;
+  logic [9:0]       pick_a;
+  logic [7:0]       pick_b;
+  logic [17:0]      mult_a;
+  logic [15:0]      mult_b;
+
+  assign pick_a = ctrl.mult_a;
+  assign pick_b = ctrl.mult_b;
+  assign multiplicand = {gn0_q, gn0_i, gn1_q, gn1_i, adj_i_late, adj10_q, adj00, adj_i_early, adj01_q, adj11};
+  assign component = {h_late, h_early};
+
+  always_comb begin
+    mult_a = '0;
+    for (int k = 0; k < 10; k++) begin
+      if (pick_a[k]) begin
+        mult_a = mult_a | multiplicand[k];
+      end
+    end
+    mult_b = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (pick_b[k]) begin
+        mult_b = mult_b | component[k];
+      end
+    end
   end
 
   logic [35:0] prod_sum;
@@ -149,50 +224,49 @@ module lane_row #(
     .advance     (advance),
     .a_next      (mult_a),
     .b_next      (mult_b),
-    .negate_next (mult_negate),
+    .negate_next (ctrl.negate),
     .sum         (prod_sum),
     .carry       (prod_carry),
     .last_neg    (unused_neg)
   );
 
-  // ACCUMULATION
-  logic [35:0] acc;
-  logic [35:0] base;
-  logic [35:0] merged_sum;
-  logic [35:0] merged_carry;
-  logic [35:0] total;
+  // CARRY-SAVE ACCUMULATION
+  logic [35:0] acc_sum;
+  logic [35:0] acc_carry;
+  logic [35:0] base_sum;
+  logic [35:0] base_carry;
+  logic [35:0] level_sum;
+  logic [35:0] level_carry;
+  logic [35:0] next_sum;
+  logic [35:0] next_carry;
 
-  always_comb begin
-    case (row_slot)
-      4'd8,
-      4'd11,
-      4'd13,
-      4'd2,
-      4'd5: base = 36'd0;
-      4'd14,
-      4'd15,
-      4'd0: base = beta;
-      default: base = acc;
-    endcase
-  end
+  assign base_sum = ctrl.acc_first ? 36'd0 : acc_sum;
+  assign base_carry = ctrl.acc_first ? 36'd0 : acc_carry;
 
-  assign merged_sum = prod_sum ^ prod_carry ^ base;
-  assign merged_carry = ((prod_sum & prod_carry) | (prod_sum & base) | (prod_carry & base)) << 1;
-  assign total = merged_sum + merged_carry;
-
-  logic acc_load;
-
-  assign acc_load = row_slot == 4'd8 || row_slot == 4'd9 || row_slot == 4'd11 || row_slot == 4'd12
-                 || row_slot == 4'd2 || row_slot == 4'd3 || row_slot == 4'd5 || row_slot == 4'd6;
+  assign level_sum = prod_sum ^ prod_carry ^ base_sum;
+  assign level_carry = ((prod_sum & prod_carry) | (prod_sum & base_sum) | (prod_carry & base_sum)) << 1;
+  assign next_sum = level_sum ^ level_carry ^ base_carry;
+  assign next_carry = ((level_sum & level_carry) | (level_sum & base_carry) | (level_carry & base_carry)) << 1;
 
   gated_register #(
-    .WIDTH (36)
+    .WIDTH (72)
   ) u_acc (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (advance && acc_load),
-    .d       (total),
-    .q       (acc)
+    .enable  (advance),
+    .d       ({next_carry, next_sum}),
+    .q       ({acc_carry, acc_sum})
+  );
+
+  // SUMS
+  logic [35:0] total;
+
+  lane_adder #(
+    .W (36)
+  ) u_adder (
+    .a   (acc_sum),
+    .b   (acc_carry),
+    .sum (total)
   );
 
   gated_register #(
@@ -200,7 +274,7 @@ module lane_row #(
   ) u_g1_i (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (advance && row_slot == 4'd10),
+    .enable  (advance && ctrl.result_load[0]),
     .d       (total),
     .q       (g1_i)
   );
@@ -210,9 +284,19 @@ module lane_row #(
   ) u_g1_q (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (advance && row_slot == 4'd1),
+    .enable  (advance && ctrl.result_load[1]),
     .d       (total),
     .q       (g1_q)
+  );
+
+  gated_register #(
+    .WIDTH (36)
+  ) u_beta (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (advance && ctrl.result_load[2]),
+    .d       (total),
+    .q       (beta)
   );
 
   gated_register #(
@@ -220,7 +304,7 @@ module lane_row #(
   ) u_g0_i (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (advance && row_slot == 4'd4),
+    .enable  (advance && ctrl.result_load[3]),
     .d       (total),
     .q       (g0_i)
   );
@@ -230,19 +314,9 @@ module lane_row #(
   ) u_g0_q (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (advance && row_slot == 4'd7),
+    .enable  (advance && ctrl.result_load[4]),
     .d       (total),
     .q       (g0_q)
-  );
-
-  gated_register #(
-    .WIDTH (36)
-  ) u_beta (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (advance && (row_slot == 4'd13 || row_slot == 4'd14 || row_slot == 4'd15 || row_slot == 4'd0)),
-    .d       (total),
-    .q       (beta)
   );
 
 endmodule

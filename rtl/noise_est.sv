@@ -21,15 +21,21 @@ module noise_est (
   logic               operand_valid;
   logic               operand_half;
   logic               operand_last;
-  logic [31:0]        t0;
-  logic [31:0]        t1;
+  logic [63:0]        operand_d;
+  logic [63:0]        operand;
+  logic               factor_valid;
+  logic               factor_last;
   logic signed [15:0] factor_a [8];
   logic signed [15:0] factor_b [8];
   logic [391:0]       partial_d;
   logic [391:0]       partial;
-  logic               product_valid;
-  logic               product_last;
+  logic               partial_valid;
+  logic               partial_last;
   logic signed [39:0] product [8];
+  logic [123:0]       pair_d;
+  logic [123:0]       pair;
+  logic               pair_valid;
+  logic               pair_last;
   logic signed [39:0] sum [4];
   logic               sums_final;
 
@@ -55,38 +61,51 @@ module noise_est (
     end
   end
 
-  assign t0 = operand_half ? tap_word0[63:32] : tap_word0[31:0];
-  assign t1 = operand_half ? tap_word1[63:32] : tap_word1[31:0];
+  assign operand_d[31:0] = operand_half ? tap_word0[63:32] : tap_word0[31:0];
+  assign operand_d[63:32] = operand_half ? tap_word1[63:32] : tap_word1[31:0];
+
+  gated_register #(.WIDTH(64)) u_operand (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (advance & operand_valid),
+    .d       (operand_d),
+    .q       (operand)
+  );
 
   // MULTIPLIERS
-  // Products 0 to 3 are the squares, 4 to 7 the cross terms of T0 conj(T1).
-  assign factor_a[0] = t0[15:0];
-  assign factor_b[0] = t0[15:0];
-  assign factor_a[1] = t0[31:16];
-  assign factor_b[1] = t0[31:16];
-  assign factor_a[2] = t1[15:0];
-  assign factor_b[2] = t1[15:0];
-  assign factor_a[3] = t1[31:16];
-  assign factor_b[3] = t1[31:16];
-  assign factor_a[4] = t0[15:0];
-  assign factor_b[4] = t1[15:0];
-  assign factor_a[5] = t0[31:16];
-  assign factor_b[5] = t1[31:16];
-  assign factor_a[6] = t0[31:16];
-  assign factor_b[6] = t1[15:0];
-  assign factor_a[7] = t0[15:0];
-  assign factor_b[7] = t1[31:16];
+  // T0 = operand[31:0] and T1 = operand[63:32]. Products 0 to 3 are the squares,
+  // 4 to 7 the terms of T0 conj(T1).
+  assign factor_a[0] = operand[15:0];
+  assign factor_b[0] = operand[15:0];
+  assign factor_a[1] = operand[31:16];
+  assign factor_b[1] = operand[31:16];
+  assign factor_a[2] = operand[47:32];
+  assign factor_b[2] = operand[47:32];
+  assign factor_a[3] = operand[63:48];
+  assign factor_b[3] = operand[63:48];
+  assign factor_a[4] = operand[15:0];
+  assign factor_b[4] = operand[47:32];
+  assign factor_a[5] = operand[31:16];
+  assign factor_b[5] = operand[63:48];
+  assign factor_a[6] = operand[31:16];
+  assign factor_b[6] = operand[47:32];
+  assign factor_a[7] = operand[15:0];
+  assign factor_b[7] = operand[63:48];
 
-  // Each 16x16 product is split at the low byte of its second factor, and the
-  // two halves are added in the accumulator stage.
+  // The two halves of each product are added in the next stage.
   for (genvar m = 0; m < 8; m++) begin : g_multiplier
     logic signed [24:0] low;
     logic signed [23:0] high;
     logic signed [24:0] low_q;
     logic signed [23:0] high_q;
 
-    assign low = factor_a[m] * signed'({1'b0, factor_b[m][7:0]});
-    assign high = factor_a[m] * signed'(factor_b[m][15:8]);
+    noise_product u_product (
+      .factor_a (factor_a[m]),
+      .factor_b (factor_b[m]),
+      .low      (low),
+      .high     (high)
+    );
+
     assign partial_d[49*m +: 49] = {high, low};
     assign {high_q, low_q} = partial[49*m +: 49];
     assign product[m] = (40'(high_q) <<< 8) + 40'(low_q);
@@ -95,37 +114,53 @@ module noise_est (
   gated_register #(.WIDTH(392)) u_partial (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (advance & operand_valid),
+    .enable  (advance & factor_valid),
     .d       (partial_d),
     .q       (partial)
   );
 
+  // PAIRS
+  // A tap is at most 16,384 in magnitude, so a sum of two products fits 31 bits.
+  assign pair_d[30:0] = 31'(product[0] + product[1]);
+  assign pair_d[61:31] = 31'(product[2] + product[3]);
+  assign pair_d[92:62] = 31'(product[4] + product[5]);
+  assign pair_d[123:93] = 31'(product[6] - product[7]);
+
+  gated_register #(.WIDTH(124)) u_pair (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (advance & partial_valid),
+    .d       (pair_d),
+    .q       (pair)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      product_valid <= 1'b0;
-      product_last <= 1'b0;
+      factor_valid <= 1'b0;
+      factor_last <= 1'b0;
+      partial_valid <= 1'b0;
+      partial_last <= 1'b0;
+      pair_valid <= 1'b0;
+      pair_last <= 1'b0;
       sums_final <= 1'b0;
     end else if (advance) begin
-      product_valid <= operand_valid;
-      product_last <= operand_valid & operand_half & operand_last;
-      sums_final <= product_last;
+      factor_valid <= operand_valid;
+      factor_last <= operand_valid & operand_half & operand_last;
+      partial_valid <= factor_valid;
+      partial_last <= factor_last;
+      pair_valid <= partial_valid;
+      pair_last <= partial_last;
+      sums_final <= pair_last;
     end
   end
 
   // ACCUMULATORS
-  logic signed [39:0] addend [4];
-
-  assign addend[0] = product[0] + product[1];
-  assign addend[1] = product[2] + product[3];
-  assign addend[2] = product[4] + product[5];
-  assign addend[3] = product[6] - product[7];
-
   for (genvar s = 0; s < 4; s++) begin : g_sum
     gated_register #(.WIDTH(40)) u_sum (
       .clk     (clk),
       .scan_en (scan_en),
-      .enable  (start | (advance & product_valid)),
-      .d       (start ? 40'd0 : sum[s] + addend[s]),
+      .enable  (start | (advance & pair_valid)),
+      .d       (start ? 40'd0 : sum[s] + 40'(signed'(pair[31*s +: 31]))),
       .q       (sum[s])
     );
   end
@@ -174,23 +209,21 @@ module noise_est (
   // leaves in the upper bits with no separate adder.
   logic               scale_busy;
   logic               scale_write;
+  logic               scale_load;
   logic [1:0]         scale_index;
   logic [4:0]         scale_step;
+  logic [4:0]         last_step;
+  logic [4:0]         round_step;
+  logic               scale_carry;
   logic signed [40:0] scale_high;
   logic [16:0]        scale_low;
   logic signed [39:0] scale_factor;
-  logic [4:0]         last_step;
-  logic [4:0]         round_step;
   logic               scale_add;
   logic signed [40:0] scale_sum;
   logic [50:0]        scaled;
   logic [33:0]        saturated;
 
-  assign last_step = 5'd16 + {1'b0, fft_shift, 1'b0};
-  assign round_step = 5'd6 + {1'b0, fft_shift, 1'b0};
-  assign scale_factor = sum[scale_index];
-  assign scale_add = scale_step <= 5'd16 && scale_low[0];
-  assign scale_sum = scale_high + (scale_add ? 41'(scale_factor) : 41'sd0) + 41'(scale_step == round_step);
+  assign scale_load = (sums_final & advance) | (scale_write & scale_index != 2'd3);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -220,23 +253,39 @@ module noise_est (
   always_ff @(posedge clk) begin
     if (sums_final & advance) begin
       scale_index <= 2'd0;
-      scale_step <= 5'd0;
-    end else if (scale_busy) begin
-      if (scale_write) begin
-        scale_index <= scale_index + 2'd1;
-        scale_step <= 5'd0;
-      end else begin
-        scale_step <= scale_step + 5'd1;
-      end
+      last_step <= 5'd16 + {1'b0, fft_shift, 1'b0};
+      round_step <= 5'd6 + {1'b0, fft_shift, 1'b0};
+    end else if (scale_write) begin
+      scale_index <= scale_index + 2'd1;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (scale_load) begin
+      scale_step <= 5'd0;
+      scale_carry <= 1'b0;
+    end else if (scale_busy) begin
+      scale_step <= scale_step + 5'd1;
+      scale_carry <= scale_step + 5'd1 == round_step;
+    end
+  end
+
+  gated_register #(.WIDTH(40)) u_factor (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (scale_load),
+    .d       (sum[(sums_final & advance) ? 2'd0 : scale_index + 2'd1]),
+    .q       (scale_factor)
+  );
+
+  assign scale_add = scale_step <= 5'd16 && scale_low[0];
+  assign scale_sum = scale_high + (scale_add ? 41'(scale_factor) : 41'sd0) + 41'(scale_carry);
 
   gated_register #(.WIDTH(58)) u_scale (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  ((sums_final & advance) | scale_busy),
-    .d       ((sums_final & advance) | scale_write ? {41'sd0, recip}
-                                               : {scale_sum[40], scale_sum, scale_low[16:1]}),
+    .enable  (scale_load | scale_busy),
+    .d       (scale_load ? {41'sd0, recip} : {scale_sum[40], scale_sum, scale_low[16:1]}),
     .q       ({scale_high, scale_low})
   );
 

@@ -28,37 +28,32 @@ module smoother #(
   // arriving at full rate meets the schedule without an idle round.
   localparam logic [3:0] PRIME_SLOT = 4'd13;
 
-  function automatic logic wants_bin(input logic [9:0] count, input logic [3:0] slot, input logic now_compute);
-    return (count == 10'd0 && slot == PRIME_SLOT) || (count == 10'd1 && slot == PRIME_SLOT + 4'd1) || (now_compute && !count[9]);
-  endfunction
-
   // SCHEDULE STATE
   logic       active;
   logic       needs;
-  logic [9:0] in_count;                 // bins taken from the FFT return
+  logic       have_0;                   // bin 0 taken
+  logic       have_1;                   // bin 1 taken
+  logic       wrap;                     // bins 511 and 0 are smoothed from the saved bins
+  logic       last;                     // bin 0 is smoothed next
   logic [8:0] out_count;                // smoothed bins sent to the lanes
   logic [1:0] next_lane;
-  logic       primed;
   logic       compute;
 
-  assign primed = |in_count[9:1];
-  assign compute = active & primed & (global_slot == compute_slot(next_lane));
+  assign compute = active & have_1 & (global_slot == compute_slot(next_lane));
   assign take = advance & needs;
 
   // STATE AFTER AN ADVANCING EDGE
-  logic [3:0] slot_step;
-  logic [9:0] in_count_step;
+  // The slot compares use the present slot against the next slot's constant, so no adder sits
+  // in the needs-bin path, which loops through the advance source registers.
   logic [1:0] next_lane_step;
   logic       active_step;
-  logic       primed_step;
+  logic       have_0_step;
+  logic       have_1_step;
+  logic       wrap_step;
+  logic       last_step;
   logic       compute_step;
-  logic       last_out;
-
-  assign last_out = (out_count == 9'd511);
-  assign slot_step = global_slot + 4'd1;
-  assign in_count_step = in_count + 10'(needs);
-  assign primed_step = |in_count_step[9:1];
-  assign active_step = active & ~(compute & last_out);
+  logic       prime_0_step;
+  logic       prime_1_step;
 
   always_comb begin
     next_lane_step = next_lane;
@@ -71,8 +66,15 @@ module smoother #(
     end
   end
 
-  assign compute_step = active_step & primed_step & (slot_step == compute_slot(next_lane_step));
-  assign needs_on_advance = active_step & wants_bin(in_count_step, slot_step, compute_step);
+  assign active_step = active & ~(compute & last);
+  assign have_0_step = have_0 | needs;
+  assign have_1_step = have_1 | (have_0 & needs);
+  assign wrap_step = wrap | (compute & (out_count == 9'd509));
+  assign last_step = last | (compute & (out_count == 9'd510));
+  assign compute_step = active_step & have_1_step & (global_slot == compute_slot(next_lane_step) - 4'd1);
+  assign prime_0_step = ~have_0_step & (global_slot == PRIME_SLOT - 4'd1);
+  assign prime_1_step = have_0_step & ~have_1_step & (global_slot == PRIME_SLOT);
+  assign needs_on_advance = active_step & (prime_0_step | prime_1_step | (compute_step & ~wrap_step));
 
   // SCHEDULE REGISTERS
   logic state_clk;
@@ -92,16 +94,22 @@ module smoother #(
     end else if (load) begin
       active <= 1'b1;
       needs <= 1'b0;
+      have_0 <= 1'b0;
+      have_1 <= 1'b0;
+      wrap <= 1'b0;
+      last <= 1'b0;
       global_slot <= 4'd0;
-      in_count <= 10'd0;
       out_count <= 9'd0;
       next_lane <= 2'd0;
       lane_valid <= '0;
     end else begin
       active <= active_step;
       needs <= needs_on_advance;
-      global_slot <= slot_step;
-      in_count <= in_count_step;
+      have_0 <= have_0_step;
+      have_1 <= have_1_step;
+      wrap <= wrap_step;
+      last <= last_step;
+      global_slot <= global_slot + 4'd1;
       next_lane <= next_lane_step;
       if (compute) begin
         out_count <= out_count + 9'd1;
@@ -127,19 +135,23 @@ module smoother #(
   logic         save_1;
 
   assign shift = advance & (needs | compute);
-  assign save_0 = take & (in_count == 10'd0);
-  assign save_1 = take & (in_count == 10'd1);
+  assign save_0 = take & ~have_0;
+  assign save_1 = take & have_0 & ~have_1;
 
-  assign following = !in_count[9] ? hold_data : (out_count[0] ? saved_1 : saved_0);
+  assign following = !wrap ? hold_data : (last ? saved_1 : saved_0);
 
   // SMOOTHING
   logic [127:0] smoothed;
 
   for (genvar c = 0; c < 8; c++) begin : g_component
+    logic signed [15:0] current_part;
+    logic signed [15:0] following_part;
     logic signed [17:0] total;
 
-    assign partial_next[18*c +: 18] = 18'(signed'(current[16*c +: 16])) + 18'(signed'({following[16*c +: 16], 1'b0})) + 18'sd2;
-    assign total = signed'(partial[18*c +: 18]) + 18'(signed'(following[16*c +: 16]));
+    assign current_part = current[16*c +: 16];
+    assign following_part = following[16*c +: 16];
+    assign partial_next[18*c +: 18] = 18'(current_part) + (18'(following_part) <<< 1) + 18'sd2;
+    assign total = signed'(partial[18*c +: 18]) + 18'(following_part);
     assign smoothed[16*c +: 16] = 16'(total >>> 2);
   end
 

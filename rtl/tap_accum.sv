@@ -11,10 +11,10 @@ module tap_accum (
   input  logic        window_type,      // 0 Ga, 1 Gb
   input  logic        send_read,
   input  logic [6:0]  send_tap,
-  input  logic [14:0] ca_i,
-  input  logic [14:0] ca_q,
-  input  logic [14:0] cb_i,
-  input  logic [14:0] cb_q,
+  input  logic [14:2] ca_i,             // correlator outputs without bits 1 and 0
+  input  logic [14:2] ca_q,
+  input  logic [14:2] cb_i,
+  input  logic [14:2] cb_q,
   input  logic [63:0] ram_rdata,
   output logic        ram_ren,
   output logic [6:0]  ram_raddr,
@@ -43,8 +43,8 @@ module tap_accum (
   logic [6:0]  addend_tap;
   logic [11:0] addend_i;
   logic [11:0] addend_q;
-  logic signed [14:0] rounded_i;
-  logic signed [14:0] rounded_q;
+  logic signed [12:0] rounded_i;
+  logic signed [12:0] rounded_q;
   logic signed [15:0] y_i;
   logic signed [15:0] y_q;
   logic signed [15:0] base0_i;
@@ -117,11 +117,11 @@ module tap_accum (
   );
 
   // ROUNDED CORRELATOR OUTPUT
-  // The correlator outputs lie within -16,320 and 16,328, so the sum cannot wrap
-  // in 15 bits and the rounded value always fits 12 bits. The 12-bit saturation
-  // never acts and is not built.
-  assign rounded_i = signed'(middle_type ? cb_i : ca_i) + 15'sd4;
-  assign rounded_q = signed'(middle_type ? cb_q : ca_q) + 15'sd4;
+  // With c = C[14:2], (C + 4) >> 3 equals (c + 1) >> 1. The correlator outputs lie
+  // within -16,320 and 16,328, so the sum cannot wrap in 13 bits and the rounded
+  // value always fits 12 bits. The 12-bit saturation never acts and is not built.
+  assign rounded_i = signed'(middle_type ? cb_i : ca_i) + 13'sd1;
+  assign rounded_q = signed'(middle_type ? cb_q : ca_q) + 13'sd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -135,7 +135,7 @@ module tap_accum (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (advance & middle_add),
-    .d       ({rounded_q[14:3], rounded_i[14:3], middle_tap, middle_first, middle_rep}),
+    .d       ({rounded_q[12:1], rounded_i[12:1], middle_tap, middle_first, middle_rep}),
     .q       ({addend_q, addend_i, addend_tap, addend_first, addend_rep})
   );
 

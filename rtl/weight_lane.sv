@@ -21,24 +21,29 @@ module weight_lane #(
   output logic [3:0]   lane_slot
 );
 
-  // A bin enters in slot 0 and its word leaves 79 advancing cycles later, in slot 15.
-  localparam int DEPTH = 5;
+  // A bin enters in slot 0 and its word leaves 82 advancing cycles later, in slot 2.
+  localparam int DEPTH = 6;
   localparam logic [3:0] LOAD_SLOT = 4'((16 - OFFSET % 16) % 16);
 
   // SLOT COUNTER
+  // The units decode their selects one cycle ahead from the next slot, so every select and
+  // clock-gate enable leaves a flop.
   logic [3:0] slot;
+  logic [3:0] slot_next;
+  logic       slot_step;
+
+  assign slot_step = rst || load || advance;
+  assign slot_next = (rst || load) ? LOAD_SLOT : slot + 4'd1;
 
   always_ff @(posedge clk) begin
-    if (rst || load) begin
-      slot <= LOAD_SLOT;
-    end else if (advance) begin
-      slot <= slot + 4'd1;
+    if (slot_step) begin
+      slot <= slot_next;
     end
   end
 
   assign lane_slot = slot;
 
-  // COVARIANCE AND LOADING
+  // NOISE COVARIANCE AND LOADING
   logic [33:0] lane_rn00;
   logic [33:0] lane_rn11;
   logic [33:0] lane_rn01_i;
@@ -134,7 +139,8 @@ module weight_lane #(
     .clk         (clk),
     .scan_en     (scan_en),
     .advance     (advance),
-    .slot        (slot),
+    .slot_step   (slot_step),
+    .slot_next   (slot_next),
     .h           (h),
     .rn00        (lane_rn00),
     .rn11        (lane_rn11),
@@ -166,7 +172,8 @@ module weight_lane #(
     .clk         (clk),
     .scan_en     (scan_en),
     .advance     (advance),
-    .slot        (slot),
+    .slot_step   (slot_step),
+    .slot_next   (slot_next),
     .adj00       (adj00),
     .adj11       (adj11),
     .adj01_q     (adj01_q),
@@ -192,7 +199,8 @@ module weight_lane #(
     .clk         (clk),
     .scan_en     (scan_en),
     .advance     (advance),
-    .slot        (slot),
+    .slot_step   (slot_step),
+    .slot_next   (slot_next),
     .adj00       (adj00),
     .adj11       (adj11),
     .adj01_q     (adj01_q),
@@ -216,7 +224,8 @@ module weight_lane #(
     .clk        (clk),
     .scan_en    (scan_en),
     .advance    (advance),
-    .slot       (slot),
+    .slot_step  (slot_step),
+    .slot_next  (slot_next),
     .row0_g0_i  (g0_i[0]),
     .row0_g0_q  (g0_q[0]),
     .row0_g1_i  (g1_i[0]),
@@ -247,7 +256,8 @@ module weight_lane #(
     .clk           (clk),
     .scan_en       (scan_en),
     .advance       (advance),
-    .slot          (slot),
+    .slot_step     (slot_step),
+    .slot_next     (slot_next),
     .row0_beta     (beta[0]),
     .row1_beta     (beta[1]),
     .row0_gn0_i    (gn0_i[0]),
@@ -272,7 +282,8 @@ module weight_lane #(
     .clk           (clk),
     .scan_en       (scan_en),
     .advance       (advance),
-    .slot          (slot),
+    .slot_step     (slot_step),
+    .slot_next     (slot_next),
     .row0_nb       (nb[0]),
     .row1_nb       (nb[1]),
     .row0_positive (positive[0]),
@@ -289,7 +300,7 @@ module weight_lane #(
     if (rst || load) begin
       out_valid <= 1'b0;
     end else if (advance) begin
-      out_valid <= slot == 4'd14 && tag_valid[DEPTH-1];
+      out_valid <= slot == 4'd1 && tag_valid[DEPTH-1];
     end
   end
 
@@ -298,7 +309,7 @@ module weight_lane #(
   ) u_out_bin (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (advance && slot == 4'd14),
+    .enable  (advance && slot == 4'd1),
     .d       (tag_bin[DEPTH-1]),
     .q       (out_bin)
   );

@@ -19,9 +19,11 @@ module weight_store #(
 );
 
   // EQUALIZER REQUEST REGISTERS
-  (* keep *) logic eq_request;          // east copy, drives the SRAM controls
+  logic       eq_request;               // east copy, drives the SRAM controls
   logic [8:0] eq_addr;
 
+  // Kept apart from the request register that feeds advance, which loads the same pin.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       eq_request <= 1'b0;

@@ -255,6 +255,7 @@ module chest_tb;
   int  rx_junk_max = 0;                       // beats without fft_rx_first ahead of bin 0
   int  eq_mode = EQ_IDLE;
   int  thru_rate = 50;
+  int  eq_force_until = 0;                    // request in every cycle up to this one
   int  start_command_count = 0;
   int  start_command_case = 0;
 
@@ -390,6 +391,7 @@ module chest_tb;
         word_cases[b][pending_case] = 1'b1;
       end
     end
+    // Bins 0 and 511 are written last, so they are read first to catch an early eq_wt_valid.
     readback_active = 1'b1;
     readback_case = field_case;
     readback_issued = 0;
@@ -464,6 +466,9 @@ module chest_tb;
       if ($isunknown({cap_ready, fft_tx_valid, fft_rx_ready, eq_rd_valid, eq_wt_valid, fft_flush})) begin
         report_error("unknown value on a clk_bb control output");
       end
+      if (fft_tx_valid === 1'b1 && $isunknown(fft_tx_first)) begin
+        report_error("unknown fft_tx_first with fft_tx_valid");
+      end
       if (bb_quiet && fft_flush !== 1'b0) begin
         report_error("fft_flush high out of reset");
       end
@@ -502,7 +507,8 @@ module chest_tb;
     cap_transfer = cap_valid && cap_ready === 1'b1;
     if (cap_transfer) begin
       if (!(field_active && cap_count < 1024)) begin
-        report_error("capture beat taken outside a capture phase");
+        report_error($sformatf("capture beat taken outside a capture phase (the field's last beat was taken in cycle %0d)",
+                               capture_close_cycle));
       end else if (!dut_aligned) begin
         if (cap_first) begin
           dut_aligned = 1'b1;
@@ -685,7 +691,7 @@ module chest_tb;
           words_verified++;
         end
         readback_verified++;
-        if (readback_verified == 512) begin
+        if (readback_verified == 514) begin
           readback_active = 1'b0;
         end
       end else if (!weight_allowed(word, eq_rd_data)) begin
@@ -707,11 +713,18 @@ module chest_tb;
     next_req = 1'b0;
     next_readback = 1'b0;
     next_addr = 9'($urandom);
-    if (readback_active && readback_issued < 512 && bb_quiet && chance(60)) begin
+    if (readback_active && readback_issued < 2 && bb_quiet) begin
       next_req = 1'b1;
       next_readback = 1'b1;
-      next_addr = 9'((readback_base + readback_issued * readback_stride) % 512);
+      next_addr = readback_issued == 0 ? 9'd0 : 9'd511;
       readback_issued++;
+    end else if (readback_active && readback_issued < 514 && bb_quiet && chance(60)) begin
+      next_req = 1'b1;
+      next_readback = 1'b1;
+      next_addr = 9'((readback_base + (readback_issued - 2) * readback_stride) % 512);
+      readback_issued++;
+    end else if (cycle < eq_force_until) begin
+      next_req = 1'b1;
     end else begin
       case (eq_mode)
         EQ_RANDOM: begin
@@ -1008,9 +1021,11 @@ module chest_tb;
     rst_bb_n = 1'b0;
   endtask
 
+  // Requests in every cycle around the release put one in the first cycle out of reset, wherever that falls.
   task automatic release_bb_reset();
     @(posedge clk_bb);
     rst_bb_n <= 1'b1;
+    eq_force_until = cycle + 12;
   endtask
 
   task automatic pulse_bb_reset(input int cycles);
@@ -1079,6 +1094,8 @@ module chest_tb;
     tx_mode = TX_ALWAYS;
     rx_mode = RX_STREAM;
     source_rate = 95;
+
+    // Each start is written during the return of the field before and is taken as that field ends.
     start_field(MULTIPATH_A, 1'b1);
     wait_bins(256);
     start_field(MULTIPATH_B, 1'b1);
@@ -1112,6 +1129,7 @@ module chest_tb;
   endtask
 
   task automatic test_resets_back();
+    int acked_before;
     eq_mode = EQ_RANDOM;
     tx_mode = TX_RANDOM;
     rx_mode = RX_RANDOM;
@@ -1130,11 +1148,22 @@ module chest_tb;
     start_field(MULTIPATH_C, 1'b1);
     wait_fields_done(1);
 
-    // MID-RETURN
+    // MID-RETURN WITH A START PENDING
+    // The start written during the return is held through the reset and taken when the reset ends.
     start_field(MULTIPATH_A, 1'b1);
-    wait_bins($urandom_range(480, 64));
+    wait_bins($urandom_range(400, 64));
+    acked_before = starts_acked;
+    fork
+      start_field(MULTIPATH_B, 1'b1);
+    join_none
+    while (pending_valid == 1'b0) begin
+      wait_bb(1);
+    end
+    wait_bb(40);
     pulse_bb_reset($urandom_range(24, 6));
-    start_field(MULTIPATH_B, 1'b1);
+    while (starts_acked == acked_before) begin
+      wait_bb(1);
+    end
     wait_fields_done(2);
 
     // IDLE WITH WEIGHTS VALID
@@ -1280,7 +1309,15 @@ module chest_tb;
     repeat (6) begin
       traffic_step();
     end
-    wait_fields_done(2);
+
+    // START WRITTEN DURING THE CAPTURE
+    // The source then offers the next field's first beat right behind the last beat of this one.
+    wait_capture(700);
+    start_field(MULTIPATH_C, 1'b1);
+    if (fields_done != 2) begin
+      report_error("start written during a field was acknowledged before the field ended");
+    end
+    wait_fields_done(3);
     wait_bb(60);
     check_status(0, 1, 0);
   endtask
