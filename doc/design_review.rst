@@ -6,8 +6,8 @@ The plan was reviewed before design work, against the requirements alone, by wor
 cases through it: area and pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. Rows R1 to R10 are the faults it
 found. Rows A1 to A5 are faults of the reviewed plan that came to light while the specification and
-the reference model were worked out. Each of them changed the architecture. The specification
-carries every fix below, and a run marked open has not been made yet.
+the reference model were worked out, and each of them changed the architecture. A6 is a fault of
+the first RTL. The specification carries every fix below, and a run marked open has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -25,21 +25,21 @@ carries every fix below, and a run marked open has not been made yet.
      - serious
      - Every correlator output is rounded half-up and saturated to 12 bits before the add. Eight
        addends of at most 2,048 fit 16 bits, so the sum never saturates.
-     - ``saturation`` run (case ``full_scale``), bit-exact against the model
+     - ``limits`` run (case ``full_scale``), bit-exact against the model
    * - R2
      - Contributing segments leak between transmit polarizations. Sixteen windows need chip 2,048,
        which is not captured, and 8 + 7 segments give 15 h0 + (8 - 7) h1, a floor at -23.5 dB.
      - minor
      - Only segments whose windows and channel history lie inside their own repetition contribute,
        the same ones in both repetitions (now segments 1, 3, 4 and 6, see A1).
-     - model test with transmit polarization 1 silent, ``polarization`` run (case ``tx1_silent``)
+     - model test with transmit polarization 1 silent, ``sram_stalls`` run (case ``tx1_silent``)
    * - R3
      - A stall in the cycle after an SRAM read loses the word. The read register holds while
        ``advance`` is low, the macro model drives X in the next cycle without a read, and the word
        is gone.
      - serious
      - A hold register on every pipeline read port catches a word returned in a stall cycle.
-     - ``read_stalls`` run
+     - ``sram_stalls`` runs
    * - R4
      - The FFT send cannot stop. With ``fft_tx_ready`` low for 10 cycles at tap 40 the reads go on
        and about eight taps are overwritten. An equalizer stall while the link hands over a beat
@@ -56,7 +56,7 @@ carries every fix below, and a run marked open has not been made yet.
      - ``fft_tx_valid`` is low in reset, ``fft_tx_first`` and ``fft_rx_first`` mark the frames, and
        returned beats are discarded until the block's own frame starts. ``fft_flush`` (A2) completes
        the fix.
-     - ``resets_bb`` run, resets in the send and in the return
+     - ``resets_front`` and ``resets_back`` runs, resets in the send and in the return
    * - R6
      - A start written during a ``clk_bb`` reset is acknowledged and then lost, or run, depending on
        the phase of two asynchronous events.
@@ -69,7 +69,7 @@ carries every fix below, and a run marked open has not been made yet.
        register resets and the bus has no ready.
      - serious
      - The bus stage has no reset, and its valid register loads ``thru_in_valid`` every cycle.
-     - ``thru`` run
+     - through-bus checks of every run, with resets in ``resets_front``, ``resets_back`` and ``start_in_reset``
    * - R8
      - The correlator's undelayed branch is seven adders in one cycle, about 810 ps at SS against
        about 730 ps available.
@@ -98,7 +98,7 @@ carries every fix below, and a run marked open has not been made yet.
      - serious
      - Only segments 1, 3, 4 and 6 contribute (gain 1,024 chips, eight addends). Their neighbour
        products cancel exactly, and the model's single-path test shows zero sidelobes.
-     - model test, ``polarization`` run (case ``single_path``)
+     - model test, ``sram_stalls`` run (case ``single_path``)
    * - A2
      - After a ``clk_bb`` reset between tap 127 and bin 0, the FFT, which is not reset, still owes
        the aborted frame. Its bin 0 carries ``fft_rx_first`` and cannot be told from the new
@@ -107,7 +107,7 @@ carries every fix below, and a run marked open has not been made yet.
      - serious
      - New output ``fft_flush``, high throughout a ``clk_bb`` reset. The FFT discards every tap and
        bin of this block while it is high.
-     - ``resets_bb`` run, reset between tap 127 and bin 0
+     - ``resets_back`` run, reset between tap 127 and bin 0
    * - A3
      - Capture has no start-of-field mark. A ``clk_bb`` reset after 300 beats leaves the source,
        which is not in reset, holding beat 300. The next field stores it as beat 0, and every later
@@ -115,7 +115,7 @@ carries every fix below, and a run marked open has not been made yet.
      - serious
      - New input ``cap_first`` on beat 0 of every field. In the capture phase beats are accepted
        and discarded until it arrives.
-     - ``resets_bb`` run, source continuing across the reset in capture
+     - ``resets_front`` run, source continuing across the reset in capture
    * - A4
      - With the start crossing as a pulse, a start written in the ``clk_cfg`` cycles before the
        ``clk_bb`` reset status has crossed (two synchronizer stages) is acknowledged although
@@ -133,7 +133,16 @@ carries every fix below, and a run marked open has not been made yet.
      - serious
      - In each domain two plain flops follow the reset synchronizer, so assertion is synchronous as
        well as release. The domain reset follows the pin by two to five clock edges.
-     - crossings check at sign-off, ``resets_bb`` and ``reset_cfg`` runs
+     - crossings check at sign-off, ``resets_front``, ``resets_back`` and ``start_in_reset`` runs
+   * - A6
+     - Found by the testbench on the first RTL. The capture ready register fell one cycle after
+       beat 1023 had passed the input registers, so one more beat was accepted and dropped. A
+       source that sends fields back to back lost the next field's beat 0, the only one with
+       ``cap_first``, and that field never started.
+     - serious
+     - Transfers are also counted at the pins, and ``cap_ready`` falls at the edge that transfers
+       beat 1023.
+     - ``traffic`` run (start written in the capture, fields back to back)
 
 The review also checked these and found them sound: the MMSE weight, the adjugate and the
 cancelling determinant, the products per bin against the multiplier slots of a lane, the

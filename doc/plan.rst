@@ -742,29 +742,33 @@ weight words bit-exactly against the model, and Rn through the weights.
    * - run
      - what it does
    * - ``workload``
-     - whole fields with random equalizer reads, FFT model that never starves the return, reports
-       the weight cycles
-   * - ``resets_bb``
-     - ``clk_bb`` resets in capture, in the send, between tap 127 and bin 0, and in the return,
-       each followed by a clean field and an access in the first cycle after the reset
-   * - ``reset_cfg``
-     - ``clk_cfg`` reset during a field and during register traffic, then an access right after
+     - three whole fields back to back (``multipath_a`` to ``multipath_c``) with random equalizer
+       reads, an FFT model that never starves the return, reports the weight cycles
+   * - ``resets_front`` (seeds 1 and 2)
+     - ``clk_bb`` reset in capture while the source keeps offering its beat, and in the send, each
+       followed by a clean field started in the first cycles after the reset
+   * - ``resets_back`` (seeds 1 and 3)
+     - ``clk_bb`` reset between tap 127 and bin 0, in the return with a start pending, and while
+       idle with valid weights, each followed by a clean field; beats without ``fft_rx_first``
+       ahead of bin 0
    * - ``start_in_reset``
-     - start written while ``clk_bb`` is held in reset
-   * - ``cfg_traffic``
-     - register reads and writes during a field
+     - start written while ``clk_bb`` is held in reset, a pending start withdrawn by a ``clk_cfg``
+       reset, a ``clk_cfg`` reset during a field with a register read at its release
+   * - ``traffic``
+     - register reads and writes during a field, a late ``cap_first`` that must be ignored, starts
+       written in the return and in the capture (fields back to back)
    * - ``backpressure``
-     - random ``fft_tx_ready`` and a starved FFT return
-   * - ``read_stalls``
-     - an equalizer request in the cycle after each kind of SRAM read
-   * - ``thru``
-     - through-bus traffic across both resets
-   * - ``saturation``
-     - case ``full_scale``
-   * - ``noise_limits``
-     - cases ``noise_start_0`` and ``noise_start_127``
-   * - ``polarization``
-     - cases ``tx1_silent``, ``single_path`` and ``zero_input``
+     - ``fft_tx_ready`` with long low stretches and equalizer reads during the send, a starved
+       return with junk beats ahead of bin 0, case ``zero_input``
+   * - ``sram_stalls`` (seeds 1 and 4)
+     - single and paired equalizer stalls at random spacing through whole fields, so that stalls
+       follow every kind of SRAM read (cases ``single_path`` and ``tx1_silent``)
+   * - ``limits``
+     - cases ``full_scale``, ``noise_start_0`` and ``noise_start_127``
+
+Every run checks the through-bus (each beat out exactly one cycle later, also across both resets),
+the outputs held in each reset, the equalizer read latency and the absence of X on control
+outputs after reset.
 
 The workload run prints ``FIGURE weight_cycles N`` once, with N the largest over its fields. For
 one field ``N = c1 - c0 - s``. Here c0 is the cycle in which bin 0 transfers on the FFT return, c1
