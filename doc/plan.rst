@@ -764,7 +764,9 @@ weight words bit-exactly against the model, and Rn through the weights.
      - single and paired equalizer stalls at random spacing through whole fields, so that stalls
        follow every kind of SRAM read (cases ``single_path`` and ``tx1_silent``)
    * - ``limits``
-     - cases ``full_scale``, ``noise_start_0`` and ``noise_start_127``
+     - cases ``full_scale``, ``noise_start_0`` and ``noise_start_127``, then a field built in the
+       testbench (``rank_one``: the ``zero_input`` capture, LOADING 0, one rank-one bin repeated 512
+       times) in which every row takes the beta <= 0 path with non-zero g'
 
 Every run checks the through-bus (each beat out exactly one cycle later, also across both resets),
 the outputs held in each reset, the equalizer read latency and the absence of X on control

@@ -1,7 +1,7 @@
 module chest_tb;
 
   // CASES
-  localparam int CASES = 9;
+  localparam int CASES = 10;
   localparam int MULTIPATH_A = 0;
   localparam int MULTIPATH_B = 1;
   localparam int MULTIPATH_C = 2;
@@ -11,6 +11,7 @@ module chest_tb;
   localparam int NOISE_START_0 = 6;
   localparam int NOISE_START_127 = 7;
   localparam int ZERO_INPUT = 8;
+  localparam int RANK_ONE = 9;                // built here on the zero_input capture
 
   // REGISTER MAP
   localparam logic [7:0] ADDR_CTRL = 8'h00;
@@ -180,12 +181,13 @@ module chest_tb;
       FULL_SCALE:      return "full_scale";
       NOISE_START_0:   return "noise_start_0";
       NOISE_START_127: return "noise_start_127";
-      default:         return "zero_input";
+      ZERO_INPUT:      return "zero_input";
+      default:         return "rank_one";
     endcase
   endfunction
 
   // A sentinel in the first and last entry shows a missing or short file, so a lost vector fails the run.
-  task automatic load_case(input int c);
+  task automatic read_case(input int c);
     localparam logic [127:0] SENTINEL = {4{32'hDEAD_F00D}};
     logic [31:0]  config_file [3];
     logic [63:0]  cap_file [1024];
@@ -242,6 +244,43 @@ module chest_tb;
       weight_vec[c*512+i] = weight_file[i];
     end
     case_loaded[c] = 1'b1;
+  endtask
+
+  // The FFT model returns the same bin 512 times instead of the transform of the zero taps. Its receive
+  // rows are in a ratio of 1000 to 1, so with no noise and no loading A has rank one and its rounding to
+  // 18 bits leaves adj indefinite (a11' rounds to 0 while a01' is 98 + 5j). Both rows then have beta < 0
+  // with non-zero g', and every weight word is two rows of zero mantissas with exponent 15.
+  localparam logic [127:0] RANK_ONE_BIN = {16'sd0, -16'sd20, 16'sd0, 16'sd20,
+                                           16'sd1000, -16'sd20000, 16'sd3000, 16'sd20000};
+  localparam logic [127:0] RANK_ONE_WEIGHT = {24'd0, 4'd15, 48'd0, 4'd15, 48'd0};
+
+  task automatic build_rank_one();
+    if (case_loaded[RANK_ONE]) begin
+      return;
+    end
+    config_vec[RANK_ONE*3] = config_vec[ZERO_INPUT*3];
+    config_vec[RANK_ONE*3+1] = 32'd0;
+    config_vec[RANK_ONE*3+2] = config_vec[ZERO_INPUT*3+2];
+    for (int i = 0; i < 1024; i++) begin
+      cap_vec[RANK_ONE*1024+i] = cap_vec[ZERO_INPUT*1024+i];
+    end
+    for (int i = 0; i < 128; i++) begin
+      tap_vec[RANK_ONE*128+i] = tap_vec[ZERO_INPUT*128+i];
+    end
+    for (int i = 0; i < 512; i++) begin
+      bin_vec[RANK_ONE*512+i] = RANK_ONE_BIN;
+      weight_vec[RANK_ONE*512+i] = RANK_ONE_WEIGHT;
+    end
+    case_loaded[RANK_ONE] = 1'b1;
+  endtask
+
+  task automatic load_case(input int c);
+    if (c == RANK_ONE) begin
+      read_case(ZERO_INPUT);
+      build_rank_one();
+    end else begin
+      read_case(c);
+    end
   endtask
 
   // TEST CONTROLS
@@ -1360,6 +1399,10 @@ module chest_tb;
     wait_fields_done(2);
     start_field(NOISE_START_127, 1'b1);
     wait_fields_done(3);
+
+    // RANK-ONE RETURN WITH NO LOADING
+    start_field(RANK_ONE, 1'b1);
+    wait_fields_done(4);
   endtask
 
   // WATCHDOG
