@@ -1,0 +1,32 @@
+SIGNOFF_CONFIG = signoff/chest.toml
+SIGNOFF_CORES ?= 8
+PYTHON ?= python3
+
+include flow/flow.mk
+
+.PHONY: all model-check sim ci ci-function ci-flow ci-early ci-floorplan-fault signoff
+
+all: ci
+
+# MODEL AND VECTORS
+model-check:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/gen_cases.py --check
+
+# SIGN-OFF GROUPS RUN IN CI
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
+
+ci-flow: flow-ci
+
+ci-early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/ci-early
+
+ci-floorplan-fault: ci-flow
+	$(PYTHON) scripts/floorplan_fault.py $(FLOW_RESULTS)/3_place.odb
+
+ci: model-check ci-function ci-flow ci-early ci-floorplan-fault
+
+# WHOLE SIGN-OFF
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)

@@ -1,0 +1,134 @@
+# CLOCKS
+# Times in ps and loads in fF, the units of the ASAP7 Liberty.
+create_clock -name clk_bb -period 889 [get_ports clk_bb]
+create_clock -name clk_cfg -period 5000 [get_ports clk_cfg]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros have a typical view only, so they carry twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_* */fakeregfile_*}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_* */fakeregfile_*}]
+
+# MODE
+# Scan enable is held low in functional mode. The implementation flow sets
+# CHEST_SCAN_FREE to leave it free, so that the scan hops are timed and
+# hold-repaired there together with the functional paths.
+if {![info exists ::env(CHEST_SCAN_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set bb_outside [at_mean_arrival clk_bb]
+set cfg_outside [at_mean_arrival clk_cfg]
+
+# Capture interface
+set_input_delay {*}$bb_outside -max 355 [get_ports {cap_valid cap_first cap_data[*]}]
+set_input_delay {*}$bb_outside -min 0 [get_ports {cap_valid cap_first cap_data[*]}]
+set_output_delay {*}$bb_outside -max 355 [get_ports cap_ready]
+set_output_delay {*}$bb_outside -min 0 [get_ports cap_ready]
+
+# FFT link
+set fft_inputs [get_ports {fft_tx_ready fft_rx_valid fft_rx_first fft_rx_data[*]}]
+set fft_outputs [get_ports {fft_tx_valid fft_tx_first fft_tx_data[*] fft_flush fft_rx_ready}]
+set_input_delay {*}$bb_outside -max 400 $fft_inputs
+set_input_delay {*}$bb_outside -min 0 $fft_inputs
+set_output_delay {*}$bb_outside -max 400 $fft_outputs
+set_output_delay {*}$bb_outside -min 0 $fft_outputs
+
+# Through-bus
+set_input_delay {*}$bb_outside -max 445 [get_ports {thru_in_valid thru_in_data[*]}]
+set_input_delay {*}$bb_outside -min 0 [get_ports {thru_in_valid thru_in_data[*]}]
+set_output_delay {*}$bb_outside -max 445 [get_ports {thru_out_valid thru_out_data[*]}]
+set_output_delay {*}$bb_outside -min 0 [get_ports {thru_out_valid thru_out_data[*]}]
+
+# Equalizer read port
+set_input_delay {*}$bb_outside -max 445 [get_ports {eq_rd_req eq_rd_addr[*]}]
+set_input_delay {*}$bb_outside -min 0 [get_ports {eq_rd_req eq_rd_addr[*]}]
+set_output_delay {*}$bb_outside -max 355 [get_ports {eq_rd_valid eq_rd_data[*] eq_wt_valid}]
+set_output_delay {*}$bb_outside -min 0 [get_ports {eq_rd_valid eq_rd_data[*] eq_wt_valid}]
+
+# Scan ports
+# Chains 0 to 14 run on clk_bb and get the capture interface's budget.
+# Chain 15 runs on clk_cfg and gets the register port's. scan_en is held
+# low here; where the flow leaves it free, it gets the whole cycle to reach
+# every scan flop.
+set_input_delay {*}$bb_outside -max 0 [get_ports scan_en]
+set_input_delay {*}$bb_outside -min 0 [get_ports scan_en]
+set bb_scan_inputs {}
+set bb_scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend bb_scan_inputs [get_ports "scan_in\[$chain\]"]
+    lappend bb_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$bb_outside -max 355 $bb_scan_inputs
+set_input_delay {*}$bb_outside -min 0 $bb_scan_inputs
+set_output_delay {*}$bb_outside -max 355 $bb_scan_outputs
+set_output_delay {*}$bb_outside -min 0 $bb_scan_outputs
+set_input_delay {*}$cfg_outside -max 2000 [get_ports {scan_in[15]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$cfg_outside -max 2000 [get_ports {scan_out[15]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[15]}]
+
+# Register port
+set cfg_inputs [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$cfg_outside -max 2000 $cfg_inputs
+set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
+set_output_delay {*}$cfg_outside -max 2000 [get_ports {cfg_ack cfg_rdata[*]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
+
+# Resets
+set_input_delay {*}$bb_outside 0 [get_ports rst_bb_n]
+set_input_delay {*}$cfg_outside 0 [get_ports rst_cfg_n]
+
+# RESET SYNCHRONIZERS
+set reset_sync_flops [get_cells * -filter "ref_name =~ DFFASR*"]
+
+# The resets are asynchronous inputs. Their assertion reaches the
+# synchronizers within one clk_bb period, and release is retimed there.
+set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_bb_n rst_cfg_n}] -to $reset_sync_flops
+# Hold is not checked from an asynchronous input.
+set_false_path -hold -from [get_ports {rst_bb_n rst_cfg_n}] -to $reset_sync_flops
+
+# CLOCK CROSSINGS
+set sync_first_stages [get_cells *stage1_reg* -filter "ref_name !~ DFFASR*"]
+
+# Status and start levels enter the other domain through two-flop
+# synchronizers. The bound keeps the settling time of the first stage
+# within one clk_bb period.
+set_max_delay 889 -ignore_clock_latency -to $sync_first_stages
+# The first stage resolves whatever arrives, so hold is not checked.
+set_false_path -hold -to $sync_first_stages
+
+set cfg_registers [get_cells {u_cfg?noise_start* u_cfg?loading* u_cfg?fft_shift*}]
+set hold_registers [get_cells {u_seq?noise_start* u_seq?loading* u_seq?fft_shift*}]
+
+# The configuration is held data: it is stable while a start is pending and
+# is sampled into clk_bb only when the synchronized start is taken.
+set_max_delay 889 -ignore_clock_latency -from $cfg_registers -to $hold_registers
+# The held data does not change near the sampling edge, so hold is not checked.
+set_false_path -hold -from $cfg_registers -to $hold_registers
+
+# SCAN ENABLE IN THE FLOW
+if {[info exists ::env(CHEST_SCAN_FREE)]} {
+    # Where scan_en is left free it is timed against clk_bb. The clk_cfg
+    # flops share no period with clk_bb, so into them it is bounded like a
+    # crossing.
+    set_max_delay 889 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_cfg]
+    # The enable is static around the clk_cfg edges, so hold is not checked there.
+    set_false_path -hold -from [get_ports scan_en] -to [get_clocks clk_cfg]
+}

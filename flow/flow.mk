@@ -1,0 +1,61 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(FLOW_ROOT)/build/flow
+FLOW_VARIANT ?= base
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/chest/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/chest/$(FLOW_VARIANT)
+FLOW_STAGE ?= 3_place
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
+# DFFHQx4 has no scan twin, so synthesis keeps to the DFFHQN flops.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8 DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
+
+.PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-check flow-floorplan-check
+.PHONY: flow-report flow-image flow-ci flow-clean
+
+# STAGES
+flow-synth:
+	$(ORFS) synth
+
+flow-floorplan:
+	$(ORFS) floorplan
+
+flow-global-place:
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+
+flow-place:
+	$(ORFS) place
+
+# CHECKS
+# The flow's run target pipes its log through tee, which hides the exit
+# status, so a check passes only when its log ends in a PASS line.
+flow-check: flow-floorplan-check
+	rm -f $(FLOW_LOGS)/check_place.log
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place CHEST_CHECK_STAGE=$(FLOW_STAGE)
+	grep -q '^check_place: PASS' $(FLOW_LOGS)/check_place.log
+
+flow-floorplan-check:
+	env CHEST_LAYOUT=$(FLOW_RESULTS)/$(FLOW_STAGE).odb FLOW_HOME=$(FLOW_HOME) \
+		openroad -exit -no_init -no_splash $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+# REPORTS
+flow-report:
+	rm -f $(FLOW_LOGS)/report_place.log
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place CHEST_CHECK_STAGE=$(FLOW_STAGE)
+	grep -q '^report_place: done' $(FLOW_LOGS)/report_place.log
+
+flow-image:
+	env CHEST_LAYOUT=$(FLOW_RESULTS)/$(FLOW_STAGE).odb CHEST_BOXES=$(FLOW_WORK)/chest_$(FLOW_STAGE).boxes \
+		openroad -exit -no_init -no_splash $(FLOW_ROOT)/flow/layout_boxes.tcl
+	klayout -zz -r $(FLOW_ROOT)/flow/layout_image.py -rd boxes=$(FLOW_WORK)/chest_$(FLOW_STAGE).boxes \
+		-rd png_file=$(FLOW_WORK)/chest_$(FLOW_STAGE).png
+
+flow-ci: flow-place flow-check
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results/asap7/chest/$(FLOW_VARIANT) $(FLOW_WORK)/logs/asap7/chest/$(FLOW_VARIANT) \
+		$(FLOW_WORK)/reports/asap7/chest/$(FLOW_VARIANT) $(FLOW_WORK)/objects/asap7/chest/$(FLOW_VARIANT)
