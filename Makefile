@@ -1,5 +1,5 @@
 SIGNOFF_CONFIG = signoff/chest.toml
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 6
 PYTHON ?= python3
 
 include flow/flow.mk
@@ -23,7 +23,7 @@ ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/ci-early
 
 ci-floorplan-fault: ci-flow
-	$(PYTHON) scripts/floorplan_fault.py $(FLOW_RESULTS)/3_place.odb
+	$(MAKE) flow-floorplan-fault
 
 ci: model-check ci-function ci-flow ci-early ci-floorplan-fault
 

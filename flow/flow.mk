@@ -59,3 +59,16 @@ flow-ci: flow-place flow-check
 flow-clean:
 	rm -rf $(FLOW_WORK)/results/asap7/chest/$(FLOW_VARIANT) $(FLOW_WORK)/logs/asap7/chest/$(FLOW_VARIANT) \
 		$(FLOW_WORK)/reports/asap7/chest/$(FLOW_VARIANT) $(FLOW_WORK)/objects/asap7/chest/$(FLOW_VARIANT)
+
+# FAULTS FOR THE FLOORPLAN CHECK
+# The check must fail on a copy of the placed database with a mirrored macro and
+# a pin on the wrong edge.
+flow-floorplan-fault:
+	env CHEST_LAYOUT=$(FLOW_RESULTS)/$(FLOW_STAGE).odb CHEST_FAULT_LAYOUT=$(FLOW_WORK)/floorplan_fault.odb \
+		openroad -exit -no_init -no_splash $(FLOW_ROOT)/scripts/floorplan_fault.tcl
+	if env CHEST_LAYOUT=$(FLOW_WORK)/floorplan_fault.odb FLOW_HOME=$(FLOW_HOME) \
+		openroad -exit -no_init -no_splash $(FLOW_ROOT)/scripts/check_floorplan.tcl > $(FLOW_WORK)/floorplan_fault.log 2>&1; then \
+		echo "floorplan check passed a faulty layout"; exit 1; fi
+	grep -q "^FAIL: macro .* is " $(FLOW_WORK)/floorplan_fault.log
+	grep -q "^FAIL: pin cap_valid" $(FLOW_WORK)/floorplan_fault.log
+	echo "floorplan check failed on the planted faults, as it must"

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/chest/base/1_synth.v"
+synth = "build/flow/results/asap7/chest/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/chest/base/6_final.odb"
 gds = "build/flow/results/asap7/chest/base/6_final.gds"
 
@@ -32,3 +32,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplan and global placement"
+
+# PORT BUDGETS THE SPECIFICATION LEAVES TO THE BLOCK
+# Scan ports in functional mode: chains 0 to 14 take the capture port's budget
+# on clk_bb, and chain 15 the register port's on clk_cfg.
+[[timing.port]]
+name = ["scan_in[15]", "scan_out[15]"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+# Functional ports in scan shift take the scan ports' budget.
+[[timing.port]]
+name = ["cap_*", "fft_*", "thru_*", "cfg_*", "eq_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
