@@ -641,8 +641,51 @@ horizontal M6 straps, which are kept sparse to leave room for signals, and on wi
 that carry power only. The M9 straps are the block's supply pins. Each SRAM gets M5 straps over its
 M4 supply bars.
 
-The strap widths and pitches are fixed by the power-grid script and derived there. They are not yet
-entered in this document.
+The straps are set in ``flow/pdn.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - row pitch
+   * - M5
+     - vertical straps
+     - 0.12
+     - 10.8
+   * - M6
+     - horizontal straps
+     - 0.288
+     - 10.8
+   * - M7
+     - vertical straps
+     - 0.544
+     - 21.6
+   * - M8
+     - horizontal, VDD and VSS 10.8 um apart
+     - 1.6
+     - 21.6
+   * - M9
+     - vertical, VDD and VSS 10.8 um apart, supply pins
+     - 1.6
+     - 21.6
+   * - M5 over each SRAM
+     - macro straps onto the M4 supply bars
+     - 0.12
+     - 2.16
+
+The M5 to M7 straps take about 1% to 2.5% of their layer's tracks, so signal routing on those layers
+keeps almost all of its capacity. M8 and M9 carry the current across the block. At about 106 mW
+(a placement estimate at SS with default activity) the block draws about 150 mA at 0.7 V. Each M8
+strap pair serves a 21.6 um band, and a strap of 1.6 um at about 0.4 ohm per square over half the
+block's width drops a few millivolts, about 0.3% of the supply, before the lower layers add theirs.
+The static drop is measured at sign-off, with the workload's activity. Via arrays between M6 and M7
+use a cut pitch of 0.078 um and between M8 and M9 of 0.114 um.
 
 Static IR drop must stay within 2% per rail at the workload's power, with 1.5 mW per
 fakeram_256x64, 2.5 mW per fakeram_256x128 and 1.0 mW per fakeregfile_128x64 (13 mW for the eight
@@ -704,24 +747,63 @@ Sizing
 ======
 
 ``LANES`` (1 to 3, default 2) is a parameter of ``chest``. It is set to the value whose cell count
-lies nearest 50,000. Only 2 and 3 meet the rate (see Rate). The counts per unit and per value of
-``LANES`` are recorded here after the first synthesis, together with the resulting outline.
+lies nearest 50,000. Only 2 and 3 meet the rate (see Rate).
+
+The first synthesis of the whole block (ORFS with hierarchy kept, ``LANES`` = 2, the platform's
+adder mapping) gave 68,974 cells. One lane alone synthesized to 14,300 cells, so ``LANES`` = 3 would
+give about 83,000. We therefore keep ``LANES`` = 2, which is the value nearest 50,000 and also the
+smallest that meets the rate. The block is about 40% larger than the architecture plan's estimate,
+mainly because the noise estimator's eight pipelined 16x16 multipliers and the lanes' 18- and 19-bit
+multipliers are larger than planned. The count stays within the sign-off ceiling of 100,000 cells.
+
+With the platform's adder mapping turned off (see the run records), the netlist that is placed has
+16,532 flops (16,528 scan-replaceable flops and 4 reset-synchronizer flops) and 625 clock gates.
+Cells per unit after placement, with the repair buffers of placement:
 
 .. list-table::
    :header-rows: 1
 
-   * - ``LANES``
+   * - unit
      - cells
-     - flops
-     - outline
-   * - 2
-     - not yet synthesized
-     - not yet synthesized
-     - not yet placed
-   * - 3
-     - not yet synthesized
-     - not yet synthesized
-     - not yet placed
+     - area (um2)
+   * - ``u_front`` (capture, correlators, taps, send, noise)
+     - 37,177
+     - 6,479
+   * - of which the noise estimator ``u_front/u_noise``
+     - 19,717
+     - 2,463
+   * - of which each correlator with its tap accumulator ``u_front/g_pol[p]``
+     - 7,782 and 7,675
+     - 1,835 and 1,823
+   * - ``u_lane[0]``, ``u_lane[1]``
+     - 16,319 and 16,373
+     - 2,512 and 2,516
+   * - ``u_smooth``
+     - 3,206
+     - 522
+   * - ``u_wstore``
+     - 1,104
+     - 168
+   * - ``u_return``
+     - 591
+     - 118
+   * - ``u_thru``
+     - 523
+     - 115
+   * - ``u_cfg``, ``u_seq``, ``u_advance``
+     - 306, 86 and 14
+     - 49, 16 and 2
+   * - top level (port buffers)
+     - 1,791
+     - 155
+   * - total
+     - 77,512
+     - 12,655
+
+The outline follows from the same rule as above: 12,655 um2 of cells, 145 um2 of taps and 6,180 um2
+of macros at 54% before the scan swap give a core of 228.96 x 143.10 um (die 233.30 x 147.43 um).
+After the scan swap and placement the utilization is 57.9%. These figures come from the placement
+run recorded in ``runs/``.
 
 
 Verification
