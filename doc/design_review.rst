@@ -6,8 +6,8 @@ The plan was reviewed before design work, against the requirements alone, by wor
 cases through it: area and pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. Rows R1 to R10 are the faults it
 found. Rows A1 to A5 are faults of the reviewed plan that came to light while the specification and
-the reference model were worked out, and each of them changed the architecture. A6 is a fault of
-the first RTL. The specification carries every fix below, and a run marked open has not been made yet.
+the reference model were worked out, and each of them changed the architecture. A6 and A7 are faults
+of the first RTL. The specification carries every fix below, and a run marked open has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -143,6 +143,14 @@ the first RTL. The specification carries every fix below, and a run marked open 
      - Transfers are also counted at the pins, and ``cap_ready`` falls at the edge that transfers
        beat 1023.
      - ``traffic`` run (start written in the capture, fields back to back)
+   * - A7
+     - Found by reading the first RTL against the interface specification. While the FFT starves
+       the return, the weight store rewrites the first word of a new field in cycles without
+       ``advance``, but ``eq_wt_valid`` fell only at the first counted write. An equalizer read in
+       that window could get a new word while ``eq_wt_valid`` still promised the old field.
+     - minor
+     - ``eq_wt_valid`` falls at the first SRAM write of a field, counted or not.
+     - ``backpressure`` run (starved return); no run yet reads in that window, listed as a weakness
 
 The review also checked these and found them sound: the MMSE weight, the adjugate and the
 cancelling determinant, the products per bin against the multiplier slots of a lane, the

@@ -859,6 +859,26 @@ one field ``N = c1 - c0 - s``. Here c0 is the cycle in which bin 0 transfers on 
 the cycle in which ``eq_wt_valid`` rises after it, and s the number of stall cycles c with
 ``c0 <= c < c1``. N must be at most 4,300. In that run the FFT model never starves the return.
 
+Known weaknesses of the verification:
+
+* Three mutants survive the sign-off mutation check: the reset value of ``beat_valid`` in
+  ``fft_return``, the reset value of ``pair_valid`` in ``noise_est``, and ``last`` inverted in
+  ``smoother``. Each is argued equivalent at the ports: the first two only change state that the
+  next ``return_start`` or ``send_start`` clears before it is read, and the third only toggles a flag
+  whose parity matches the slot at every compute with two lanes. The check's own proof timed out on
+  all three, and a trace comparison over four reset runs found no difference, which supports the
+  argument but does not prove it.
+* A raw row exponent above 15 is not reachable with 16-bit bins, and one below 0 needs bins below
+  about 4, which no case has. The exponent clamp is exercised only by the model's random lane test
+  and the lane's own unit test, not by the top-level testbench.
+* The 12-bit saturation after the correlator cannot engage: the largest correlator output is
+  16,328, which rounds to 2,041. The RTL leaves it out, and ``full_scale`` reaches the bound.
+* A ``clk_cfg`` reset within a few ``clk_bb`` cycles of a start being taken can let the field
+  sample the register defaults instead of the written values, or a mix of both where the two
+  clock edges meet. The start is taken once, but with a configuration that was not written. No run
+  aims at that window.
+* No run reads the equalizer port in the window of finding A7.
+
 The sign-off command judges the testbench on RTL and netlists, equivalence, crossings, timing,
 layout and IR drop. Our own scripts measure skew, the gated-flop share, the SLVT share and the
 utilization, simulate a shift through every chain and a four-state reset, and hold the placed design

@@ -165,7 +165,9 @@ module weight_store #(
       field_written <= 1'b0;
     end else begin
       field_written <= write_done & (write_count == 10'd511);
-      if (write_done & (write_count == 10'd0)) begin
+      // A starved return rewrites the first word before the count moves, so the
+      // first write of any kind clears the flag.
+      if ((write_even | write_odd) & (write_count == 10'd0)) begin
         eq_wt_valid <= 1'b0;
       end else if (write_done & (write_count == 10'd511)) begin
         eq_wt_valid <= 1'b1;
