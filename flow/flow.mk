@@ -10,7 +10,7 @@ FLOW_STAGE ?= 3_place
 # DFFHQx4 has no scan twin, so synthesis keeps to the DFFHQN flops.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS = env TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8 DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
 
@@ -28,6 +28,8 @@ flow-global-place:
 	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
 
 flow-place:
+	$(ORFS) synth
+	$(ORFS) floorplan
 	$(ORFS) place
 
 # CHECKS
@@ -54,7 +56,10 @@ flow-image:
 	klayout -zz -r $(FLOW_ROOT)/flow/layout_image.py -rd boxes=$(FLOW_WORK)/chest_$(FLOW_STAGE).boxes \
 		-rd png_file=$(FLOW_WORK)/chest_$(FLOW_STAGE).png
 
-flow-ci: flow-place flow-check
+# The checks read the placed database, so they must not start beside the flow.
+flow-ci:
+	$(MAKE) flow-place
+	$(MAKE) flow-check
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results/asap7/chest/$(FLOW_VARIANT) $(FLOW_WORK)/logs/asap7/chest/$(FLOW_VARIANT) \
