@@ -214,8 +214,12 @@ polarizations t::
     S11 += |T_1t(k)|^2
     S01 += T_0t(k) * conj(T_1t(k))        (complex)
 
-The sums are exact in 40-bit accumulators. One beat needs 16 real products, which eight
-multipliers take in two cycles. This sets the send to at most one beat every second cycle.
+The sums are exact in 40-bit accumulators. The hardware forms them from squares only. With
+``T_0t = a + jb`` and ``T_1t = c + jd``, four squaring units take ``a^2 + b^2``, ``c^2 + d^2``,
+``(a + c)^2 + (b + d)^2`` and ``(b + c)^2 + (a - d)^2`` for one transmit polarization per cycle,
+and the real and imaginary parts of S01 are recovered once at the end as ``(P - S00 - S11) / 2``,
+which is exact. Each beat therefore takes two cycles, which sets the send to at most one beat every
+second cycle.
 
 Rn scaling
 ----------
@@ -753,8 +757,8 @@ The first synthesis of the whole block (ORFS with hierarchy kept, ``LANES`` = 2,
 adder mapping) gave 68,974 cells. One lane alone synthesized to 14,300 cells, so ``LANES`` = 3 would
 give about 83,000. We therefore keep ``LANES`` = 2, which is the value nearest 50,000 and also the
 smallest that meets the rate. The block is about 40% larger than the architecture plan's estimate,
-mainly because the noise estimator's eight pipelined 16x16 multipliers and the lanes' 18- and 19-bit
-multipliers are larger than planned. The count stays within the sign-off ceiling of 100,000 cells.
+mainly because the noise estimator's pipelined products and the lanes' 18- and 19-bit multipliers
+are larger than planned. The count stays within the sign-off ceiling of 100,000 cells.
 
 With the platform's adder mapping turned off (see the run records), the netlist that is placed has
 16,532 flops (16,528 scan-replaceable flops and 4 reset-synchronizer flops) and 625 clock gates.
@@ -861,13 +865,12 @@ the cycle in which ``eq_wt_valid`` rises after it, and s the number of stall cyc
 
 Known weaknesses of the verification:
 
-* Three mutants survive the sign-off mutation check: the reset value of ``beat_valid`` in
-  ``fft_return``, the reset value of ``pair_valid`` in ``noise_est``, and ``last`` inverted in
-  ``smoother``. Each is argued equivalent at the ports: the first two only change state that the
-  next ``return_start`` or ``send_start`` clears before it is read, and the third only toggles a flag
-  whose parity matches the slot at every compute with two lanes. The check's own proof timed out on
-  all three, and a trace comparison over four reset runs found no difference, which supports the
-  argument but does not prove it.
+* Two mutants survive the sign-off mutation check: the reset value of ``beat_valid`` in
+  ``fft_return`` and ``last`` inverted in ``smoother``. Each is argued equivalent at the ports: the
+  first only changes state that the next ``return_start`` clears before it is read, and the second
+  only toggles a flag whose parity matches the slot at every compute with two lanes. The check's own
+  proof timed out on both, and a trace comparison over four reset runs found no difference, which
+  supports the argument but does not prove it.
 * A raw row exponent above 15 is not reachable with 16-bit bins, and one below 0 needs bins below
   about 4, which no case has. The exponent clamp is exercised only by the model's random lane test
   and the lane's own unit test, not by the top-level testbench.

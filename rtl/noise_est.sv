@@ -21,23 +21,22 @@ module noise_est (
   logic               operand_valid;
   logic               operand_half;
   logic               operand_last;
-  logic [63:0]        operand_d;
-  logic [63:0]        operand;
+  logic [63:0]        tap_d;
+  logic [63:0]        tap;
+  logic               tap_valid;
+  logic               tap_last;
   logic               factor_valid;
   logic               factor_last;
-  logic signed [15:0] factor_a [8];
-  logic signed [15:0] factor_b [8];
-  logic [391:0]       partial_d;
-  logic [391:0]       partial;
   logic               partial_valid;
   logic               partial_last;
-  logic signed [39:0] product [8];
-  logic [123:0]       pair_d;
-  logic [123:0]       pair;
-  logic               pair_valid;
-  logic               pair_last;
-  logic signed [39:0] sum [4];
+  logic               flush;
+  logic               flush_last;
   logic               sums_final;
+  logic [40:0]        sum [4];
+  logic [40:0]        diagonal_d;
+  logic [40:1]        diagonal;
+  logic [39:0]        cross_sum [2];
+  logic [39:0]        scale_input [4];
 
   // OPERANDS
   // A beat takes two advancing cycles, transmit polarization 0 first. The next
@@ -61,109 +60,92 @@ module noise_est (
     end
   end
 
-  assign operand_d[31:0] = operand_half ? tap_word0[63:32] : tap_word0[31:0];
-  assign operand_d[63:32] = operand_half ? tap_word1[63:32] : tap_word1[31:0];
+  assign tap_d[31:0] = operand_half ? tap_word0[63:32] : tap_word0[31:0];
+  assign tap_d[63:32] = operand_half ? tap_word1[63:32] : tap_word1[31:0];
 
-  gated_register #(.WIDTH(64)) u_operand (
+  // T0 = tap[31:0] and T1 = tap[63:32]
+  gated_register #(.WIDTH(64)) u_tap (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (advance & operand_valid),
-    .d       (operand_d),
-    .q       (operand)
+    .d       (tap_d),
+    .q       (tap)
   );
 
-  // MULTIPLIERS
-  // T0 = operand[31:0] and T1 = operand[63:32]. Products 0 to 3 are the squares,
-  // 4 to 7 the terms of T0 conj(T1).
-  assign factor_a[0] = operand[15:0];
-  assign factor_b[0] = operand[15:0];
-  assign factor_a[1] = operand[31:16];
-  assign factor_b[1] = operand[31:16];
-  assign factor_a[2] = operand[47:32];
-  assign factor_b[2] = operand[47:32];
-  assign factor_a[3] = operand[63:48];
-  assign factor_b[3] = operand[63:48];
-  assign factor_a[4] = operand[15:0];
-  assign factor_b[4] = operand[47:32];
-  assign factor_a[5] = operand[31:16];
-  assign factor_b[5] = operand[63:48];
-  assign factor_a[6] = operand[31:16];
-  assign factor_b[6] = operand[47:32];
-  assign factor_a[7] = operand[15:0];
-  assign factor_b[7] = operand[63:48];
-
-  // The two halves of each product are added in the next stage.
-  for (genvar m = 0; m < 8; m++) begin : g_multiplier
-    logic signed [24:0] low;
-    logic signed [23:0] high;
-    logic signed [24:0] low_q;
-    logic signed [23:0] high_q;
-
-    noise_product u_product (
-      .factor_a (factor_a[m]),
-      .factor_b (factor_b[m]),
-      .low      (low),
-      .high     (high)
+  // SQUARING UNITS
+  // Units 0 and 1 add up a^2 + b^2 and c^2 + d^2 for T0 = a + jb and
+  // T1 = c + jd. Units 2 and 3 add up (a + c)^2 + (b + d)^2 and
+  // (b + c)^2 + (a - d)^2, which exceed S00 + S11 by twice the real and
+  // imaginary parts of T0 conj(T1).
+  for (genvar m = 0; m < 4; m++) begin : g_unit
+    noise_unit #(.KIND(m)) u_unit (
+      .clk           (clk),
+      .scan_en       (scan_en),
+      .advance       (advance),
+      .start         (start),
+      .noise_start   (noise_start),
+      .tap           (tap),
+      .tap_valid     (tap_valid),
+      .factor_valid  (factor_valid),
+      .partial_valid (partial_valid),
+      .flush         (flush),
+      .sum           (sum[m])
     );
-
-    assign partial_d[49*m +: 49] = {high, low};
-    assign {high_q, low_q} = partial[49*m +: 49];
-    assign product[m] = (40'(high_q) <<< 8) + 40'(low_q);
   end
 
-  gated_register #(.WIDTH(392)) u_partial (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (advance & factor_valid),
-    .d       (partial_d),
-    .q       (partial)
-  );
-
-  // PAIRS
-  // A tap is at most 16,384 in magnitude, so a sum of two products fits 31 bits.
-  assign pair_d[30:0] = 31'(product[0] + product[1]);
-  assign pair_d[61:31] = 31'(product[2] + product[3]);
-  assign pair_d[92:62] = 31'(product[4] + product[5]);
-  assign pair_d[123:93] = 31'(product[6] - product[7]);
-
-  gated_register #(.WIDTH(124)) u_pair (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (advance & partial_valid),
-    .d       (pair_d),
-    .q       (pair)
-  );
-
+  // STAGE FLAGS
+  // After the last result of a run the units take one more update, the flush,
+  // with their partial rows cleared.
   always_ff @(posedge clk) begin
     if (rst) begin
+      tap_valid <= 1'b0;
+      tap_last <= 1'b0;
       factor_valid <= 1'b0;
       factor_last <= 1'b0;
       partial_valid <= 1'b0;
       partial_last <= 1'b0;
-      pair_valid <= 1'b0;
-      pair_last <= 1'b0;
+      flush <= 1'b0;
+      flush_last <= 1'b0;
       sums_final <= 1'b0;
     end else if (advance) begin
-      factor_valid <= operand_valid;
-      factor_last <= operand_valid & operand_half & operand_last;
+      tap_valid <= operand_valid;
+      tap_last <= operand_valid & operand_half & operand_last;
+      factor_valid <= tap_valid;
+      factor_last <= tap_last;
       partial_valid <= factor_valid;
       partial_last <= factor_last;
-      pair_valid <= partial_valid;
-      pair_last <= partial_last;
-      sums_final <= pair_last;
+      flush <= partial_valid & ~factor_valid;
+      flush_last <= partial_last;
+      sums_final <= flush_last;
     end
   end
 
-  // ACCUMULATORS
-  for (genvar s = 0; s < 4; s++) begin : g_sum
-    gated_register #(.WIDTH(40)) u_sum (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .enable  (start | (advance & pair_valid)),
-      .d       (start ? 40'd0 : sum[s] + 40'(signed'(pair[31*s +: 31]))),
-      .q       (sum[s])
-    );
+  // CROSS SUMS
+  // S01 = (P - D) / 2 modulo 2^40, where P is the sum of unit 2 or 3 and
+  // D = S00 + S11 is registered once the sums are final. P - D is even, so its
+  // half is P[40:1] - D[40:1], one addition whose two low bits supply the 1 of
+  // the negation.
+  assign diagonal_d = sum[0] + sum[1];
+
+  gated_register #(.WIDTH(40)) u_diagonal (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (sums_final & advance),
+    .d       (diagonal_d[40:1]),
+    .q       (diagonal)
+  );
+
+  for (genvar p = 0; p < 2; p++) begin : g_cross
+    logic [40:0] doubled;
+
+    assign doubled = {sum[2+p][40:1], 1'b1} + {~diagonal, 1'b1};
+    assign cross_sum[p] = doubled[40:1];
   end
+
+  assign scale_input[0] = sum[0][39:0];
+  assign scale_input[1] = sum[1][39:0];
+  assign scale_input[2] = cross_sum[0];
+  assign scale_input[3] = cross_sum[1];
 
   // RECIPROCAL OF THE TAP COUNT
   // RECIP = floor((2^17 + m) / (2m)) by restoring division, one quotient bit per
@@ -210,6 +192,7 @@ module noise_est (
   logic               scale_busy;
   logic               scale_write;
   logic               scale_load;
+  logic               scale_select;
   logic [1:0]         scale_index;
   logic [4:0]         scale_step;
   logic [4:0]         last_step;
@@ -224,6 +207,11 @@ module noise_est (
   logic [33:0]        saturated;
 
   assign scale_load = (sums_final & advance) | (scale_write & scale_index != 2'd3);
+
+  // The data selects leave out advance, a late net of high fanout. The product
+  // register may then load after the last write instead of shifting, which is
+  // never read.
+  assign scale_select = ~scale_busy | scale_write;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -274,7 +262,7 @@ module noise_est (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (scale_load),
-    .d       (sum[(sums_final & advance) ? 2'd0 : scale_index + 2'd1]),
+    .d       (scale_input[scale_busy ? scale_index + 2'd1 : 2'd0]),
     .q       (scale_factor)
   );
 
@@ -285,7 +273,7 @@ module noise_est (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (scale_load | scale_busy),
-    .d       (scale_load ? {41'sd0, recip} : {scale_sum[40], scale_sum, scale_low[16:1]}),
+    .d       (scale_select ? {41'sd0, recip} : {scale_sum[40], scale_sum, scale_low[16:1]}),
     .q       ({scale_high, scale_low})
   );
 
