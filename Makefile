@@ -15,7 +15,7 @@ model-check:
 
 # SIGN-OFF GROUPS RUN IN CI
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 
 ci-flow: flow-ci
 

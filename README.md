@@ -25,7 +25,7 @@ not signed off. Clock tree, routing, GDS and the whole sign-off run are the next
 | weight cycles, first returned bin to last weight write, stalls excluded | at most 4,300 | 4,190 | bench `workload`, `signoff --only bench`, commit 92fbd05 | met |
 | bench runs on RTL | every run passes, under 40 s | 11 of 11 pass, about 8 s of simulation | same | met |
 | mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 | `signoff --only mutants`, commit 92fbd05 | met |
-| line and branch coverage | 90% | passes the bar | `signoff --only coverage`, commit 36dfd07 | met, not yet in CI |
+| line and branch coverage | 90% | 99.8% of lines, 99.3% of branches | `signoff --only coverage`, commit 678e01f | met, in CI |
 | placed setup WNS at SS, `func` (trial milestone) | -45 ps or better | -16.7 ps (3 endpoints) | place-02 in [runs/runs.rst](runs/runs.rst) | met for the trial |
 | setup and hold in every mode at SS and FF, with OCV | no violation | not routed | none | open |
 | SLVT share of cells | at most 25% | 37% at placement | place-02 | open |
@@ -64,7 +64,7 @@ The test command, which CI runs from `.ci/run`:
     make -j2 ci
 
 It runs the model's own tests and the vector check, `signoff run signoff/chest.toml --only
-lock,design,bench,mutants`, the flow through detailed placement with its checks (no unconstrained
+lock,design,bench,coverage,mutants`, the flow through detailed placement with its checks (no unconstrained
 endpoint, no SDC object that matches nothing, legal macros, every supply pin connected, the floorplan
 and scan rules), `signoff run --early` on the placed database, and the floorplan check on a copy of
 the placed database with planted faults, which must fail.
