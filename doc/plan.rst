@@ -760,9 +760,9 @@ smallest that meets the rate. The block is about 40% larger than the architectur
 mainly because the noise estimator's pipelined products and the lanes' 18- and 19-bit multipliers
 are larger than planned. The count stays within the sign-off ceiling of 100,000 cells.
 
-With the platform's adder mapping turned off (see the run records), the netlist that is placed has
-16,532 flops (16,528 scan-replaceable flops and 4 reset-synchronizer flops) and 625 clock gates.
-Cells per unit after placement, with the repair buffers of placement:
+With the platform's adder mapping turned off and the noise estimator built from squares (see the
+run records), the netlist that is placed has 16,470 flops (4 of them the reset-synchronizer flops)
+and 628 clock gates. Cells per unit after placement, with the repair buffers of placement:
 
 .. list-table::
    :header-rows: 1
@@ -771,43 +771,43 @@ Cells per unit after placement, with the repair buffers of placement:
      - cells
      - area (um2)
    * - ``u_front`` (capture, correlators, taps, send, noise)
-     - 37,177
-     - 6,479
+     - 29,703
+     - 5,656
    * - of which the noise estimator ``u_front/u_noise``
-     - 19,717
-     - 2,463
+     - 12,252
+     - 1,640
    * - of which each correlator with its tap accumulator ``u_front/g_pol[p]``
-     - 7,782 and 7,675
-     - 1,835 and 1,823
+     - 7,782 and 7,677
+     - 1,835 and 1,824
    * - ``u_lane[0]``, ``u_lane[1]``
-     - 16,319 and 16,373
-     - 2,512 and 2,516
+     - 16,405 and 16,389
+     - 2,526 and 2,525
    * - ``u_smooth``
-     - 3,206
-     - 522
+     - 3,220
+     - 523
    * - ``u_wstore``
-     - 1,104
-     - 168
+     - 1,085
+     - 165
    * - ``u_return``
-     - 591
+     - 590
      - 118
    * - ``u_thru``
      - 523
      - 115
-   * - ``u_cfg``, ``u_seq``, ``u_advance``
-     - 306, 86 and 14
-     - 49, 16 and 2
+   * - ``u_cfg``, ``u_seq``, ``u_advance``, reset pipelines and start synchronizer
+     - 307, 87, 14, 18 and 4
+     - 49, 16, 2, 4 and 1
    * - top level (port buffers)
-     - 1,791
-     - 155
+     - 1,741
+     - 150
    * - total
-     - 77,512
-     - 12,655
+     - 70,086
+     - 11,849
 
-The outline follows from the same rule as above: 12,655 um2 of cells, 145 um2 of taps and 6,180 um2
-of macros at 54% before the scan swap give a core of 228.96 x 143.10 um (die 233.30 x 147.43 um).
-After the scan swap and placement the utilization is 57.9%. These figures come from the placement
-run recorded in ``runs/``.
+The outline follows from the same rule as above: 11,849 um2 of cells, 138 um2 of taps and 6,180 um2
+of macros at 54% before the scan swap give a core of 223.72 x 139.59 um (die 228.07 x 144.16 um).
+After the scan swap and placement the utilization is 58.2%. These figures come from run place-03
+in ``runs/``.
 
 
 Verification

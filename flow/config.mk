@@ -17,8 +17,16 @@ export GDS_ALLOW_EMPTY = fake.*
 # and hold-repaired together with the functional paths.
 export CHEST_SCAN_FREE = 1
 
-# SYNTHESIS
+# CORNERS
+# Synthesis maps at the slow corner. Placement and repair see both corners,
+# setup at the slow one and hold at the fast one. The SRAMs have a typical
+# view only, which serves both.
 export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL ?= 1
@@ -29,6 +37,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 889
 # keep Yosys's Kogge-Stone carry structure.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# ABC picks SLVT for most of the logic when it may (37% of the placed
+# cells), above the specification's share. Synthesis maps to LVT and RVT
+# only, through an own script around the platform's, and the resizer keeps
+# SLVT for the paths that need it.
+export SYNTH_SCRIPT = $(CHEST_FLOW)/synth.tcl
+export CHEST_SYNTH_DONT_USE = *_ASAP7_75t_SL
 
 # FLOORPLAN
 export CORE_UTILIZATION ?= 54
@@ -52,3 +66,27 @@ export POST_GLOBAL_PLACE_TCL = $(CHEST_FLOW)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(CHEST_FLOW)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(CHEST_FLOW)/post_detail_place.tcl
 export CHEST_SCAN_CHAINS = 16
+
+# CLOCK TREE
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC can take only once the tree exists. The flow's repair after the tree is
+# skipped, and post_cts.tcl reads the SDC again with the tree built before it
+# repairs setup and hold itself.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(CHEST_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(CHEST_FLOW)/post_cts.tcl
+# Hold is repaired 10 ps past zero at the fast corner, for the difference
+# between the flow's parasitics and those of the final extraction.
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+# Clock nets are routed on M5 to M7, whose resistance is a third of the
+# lower layers'. Signals use M2 to M7 (MIN_ROUTING_LAYER, MAX_ROUTING_LAYER).
+export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(CHEST_FLOW)/pre_global_route.tcl
+# The platform's list also offers SLVT decaps, which leak most. Fill and
+# decap come from the RVT library only.
+export FILL_CELLS = $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_R)
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(CHEST_FLOW)/pre_final_report.tcl

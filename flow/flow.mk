@@ -10,12 +10,14 @@ FLOW_STAGE ?= 3_place
 # DFFHQx4 has no scan twin, so synthesis keeps to the DFFHQN flops.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The flow's own makefile is run one job at a time, whatever -j the caller gives.
 ORFS = env TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8 DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
 
 .PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-check flow-floorplan-check
-.PHONY: flow-report flow-image flow-ci flow-clean
+.PHONY: flow-cts flow-global-route flow-detail-route flow-finish
+.PHONY: flow-report flow-timing flow-image flow-route-image flow-ci flow-clean
 
 # STAGES
 flow-synth:
@@ -27,10 +29,26 @@ flow-floorplan:
 flow-global-place:
 	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
 
+# From a clean checkout the stages must be asked for in order.
 flow-place:
 	$(ORFS) synth
 	$(ORFS) floorplan
 	$(ORFS) place
+
+# The stages after placement run on the database at hand, without the
+# flow's dependency checks, so that an RTL edit during a long run does not
+# start it again from synthesis.
+flow-cts:
+	$(ORFS) do-cts
+
+flow-global-route:
+	$(ORFS) do-grt
+
+flow-detail-route:
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+flow-finish:
+	$(ORFS) do-finish do-gds
 
 # CHECKS
 # The flow's run target pipes its log through tee, which hides the exit
@@ -50,11 +68,25 @@ flow-report:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place CHEST_CHECK_STAGE=$(FLOW_STAGE)
 	grep -q '^report_place: done' $(FLOW_LOGS)/report_place.log
 
+# Setup and hold of FLOW_STAGE, one session a corner
+flow-timing:
+	for corner in slow fast; do \
+		rm -f $(FLOW_LOGS)/timing_$(FLOW_STAGE)_$$corner.log; \
+		$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_stage.tcl RUN_LOG_NAME_STEM=timing_$(FLOW_STAGE)_$$corner \
+			CHEST_CHECK_STAGE=$(FLOW_STAGE) CHEST_REPORT_CORNER=$$corner >/dev/null; \
+		grep -q '^report_stage: done' $(FLOW_LOGS)/timing_$(FLOW_STAGE)_$$corner.log || exit 1; \
+	done
+
 flow-image:
 	env CHEST_LAYOUT=$(FLOW_RESULTS)/$(FLOW_STAGE).odb CHEST_BOXES=$(FLOW_WORK)/chest_$(FLOW_STAGE).boxes \
 		openroad -exit -no_init -no_splash $(FLOW_ROOT)/flow/layout_boxes.tcl
 	klayout -zz -r $(FLOW_ROOT)/flow/layout_image.py -rd boxes=$(FLOW_WORK)/chest_$(FLOW_STAGE).boxes \
 		-rd png_file=$(FLOW_WORK)/chest_$(FLOW_STAGE).png
+
+# Routed layout from the final GDS, wiring on M2 to M7
+flow-route-image:
+	klayout -zz -r $(FLOW_ROOT)/flow/route_image.py -rd gds_file=$(FLOW_RESULTS)/6_final.gds \
+		-rd png_file=$(FLOW_WORK)/chest_route.png
 
 # The checks read the placed database, so they must not start beside the flow.
 flow-ci:

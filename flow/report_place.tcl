@@ -1,5 +1,9 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
+# The slow corner only, so that the summary below is the SS figure.
+if {[info exists ::env(CORNERS)]} {
+    set ::env(CORNERS) slow
+}
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 read_db $::env(RESULTS_DIR)/$::env(CHEST_CHECK_STAGE).odb
@@ -54,6 +58,21 @@ foreach key [lsort [dict keys $units]] {
     puts [format "%-40s %8d %10.1f" $key [dict get $units $key] [dict get $unit_area $key]]
 }
 puts [format "%-40s %8d %10.1f" total $total_cells $total_area]
+
+# THRESHOLD FLAVOURS
+# The specification limits the SLVT share of the standard cells.
+set flavours {SL 0 L 0 R 0}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour]} {
+        dict incr flavours $flavour
+    }
+}
+puts "\nTHRESHOLD FLAVOURS"
+dict for {flavour count} $flavours {
+    puts [format "%-3s %7d %5.1f%%" $flavour $count [expr {100.0 * $count / $total_cells}]]
+}
 
 # AREA
 set core [$block getCoreArea]

@@ -39,3 +39,13 @@ Overflow and DRC count need global and detailed routing, which these runs do not
      - not routed
      - 233.3 x 147.4, 57.9%
      - ``place-01-adder-map.rst``
+   * - place-03
+     - RTL 678e01f, flow of the commit that adds this row
+     - detailed placement, checks pass
+     - +58.4
+     - 0
+     - -9.1
+     - not routed
+     - not routed
+     - 228.1 x 144.2, 58.2%
+     - ``place-03-noise-and-thresholds.rst``

@@ -26,14 +26,14 @@ not signed off. Clock tree, routing, GDS and the whole sign-off run are the next
 | bench runs on RTL | every run passes, under 40 s | 11 of 11 pass, about 8 s of simulation | same | met |
 | mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 | `signoff --only mutants`, commit 92fbd05 | met |
 | line and branch coverage | 90% | 99.8% of lines, 99.3% of branches | `signoff --only coverage`, commit 678e01f | met, in CI |
-| placed setup WNS at SS, `func` (trial milestone) | -45 ps or better | -16.7 ps (3 endpoints) | place-02 in [runs/runs.rst](runs/runs.rst) | met for the trial |
+| placed setup WNS at SS, `func` (trial milestone) | -45 ps or better | +58.4 ps, no failing endpoint | place-03 in [runs/runs.rst](runs/runs.rst) | met for the trial |
 | setup and hold in every mode at SS and FF, with OCV | no violation | not routed | none | open |
-| SLVT share of cells | at most 25% | 37% at placement | place-02 | open |
+| SLVT share of cells | at most 25% | 0% at placement (61.5% LVT, 38.5% RVT) | place-03 | met at placement; repair after the tree may add SLVT |
 | `clk_bb` skew | at most 80 ps | no clock tree yet | none | open |
 | `clk_bb` flops behind clock gates | at least 85% | 625 gates in the netlist, share not yet measured by a script | none | open |
 | static IR drop per rail | at most 2% | not run | none | open |
-| starting utilization, aspect | 54%, 1.6:1 | 54% at floorplan, 1.6:1 core; 57.9% after scan swap and placement | place-02 | met |
-| cells | about 50,000 planned, ceiling 100,000 | 77,512 placed (`LANES` = 2) | place-02 | recorded in the specification, Sizing |
+| starting utilization, aspect | 54%, 1.6:1 | 54% at floorplan, 1.6:1 core (223.7 x 139.6 um); 58.2% after scan swap and placement | place-03 | met |
+| cells | about 50,000 planned, ceiling 100,000 | 70,086 placed (`LANES` = 2) | place-03 | recorded in the specification, Sizing |
 
 Every miss stands in [signoff/pending](signoff/pending) with its figure.
 
