@@ -109,3 +109,16 @@ flow-floorplan-fault:
 	grep -q "^FAIL: macro .* is " $(FLOW_WORK)/floorplan_fault.log
 	grep -q "^FAIL: pin cap_valid" $(FLOW_WORK)/floorplan_fault.log
 	echo "floorplan check failed on the planted faults, as it must"
+
+# CLOCK CHECKS
+# Skew, gated-flop share and SLVT share of a database with its tree built
+# (FLOW_STAGE=4_cts or later), one session a corner. Both corners are run
+# before the result is given.
+.PHONY: flow-clock-check
+flow-clock-check:
+	status=0; \
+	for corner in slow fast; do \
+		env CHEST_LAYOUT=$(FLOW_RESULTS)/$(FLOW_STAGE).odb CHEST_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+			openroad -threads 1 -exit -no_init -no_splash $(FLOW_ROOT)/scripts/check_clock.tcl || status=1; \
+	done; \
+	exit $$status
