@@ -75,7 +75,7 @@ of the first RTL. The specification carries every fix below, and a run marked op
        about 730 ps available.
      - serious
      - A register on both branches after every second stage, with the latency in the sequencer.
-     - placed timing at SS in the trial netlist (open)
+     - placed timing at SS in run place-03: worst correlator path +132.9 ps (``u_stage6``), ideal clocks
    * - R9
      - Hold at FF is not budgeted. SRAM inputs need about 63 ps against about 45 ps of clock-to-Q,
        and the 6,600 direct hops of the delay lines have about 17 ps of margin across gated branches
@@ -89,7 +89,8 @@ of the first RTL. The specification carries every fix below, and a run marked op
        kit gives about 70 ps and 57 ps.
      - minor
      - Budget corrected. 691 ps remain against about 300 ps expected.
-     - placed timing of the ``advance`` paths at SS (open)
+     - placed timing at SS in run place-03: worst path from the ``advance`` sources +171.3 ps with
+       ideal clocks; the gated branches' earlier clock is judged after the tree (open)
    * - A1
      - With segments 1 to 6 of each repetition the overlaps of each window with its neighbours do
        not cancel. The products with the following segment sum to -1 for (Ga, Gb) and to -1 for
