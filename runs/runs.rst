@@ -2,9 +2,10 @@
 Runs
 ====
 
-Placement runs at SS in ``func`` mode, ideal clocks and placement parasitics, 889 ps, 27 ps setup
-uncertainty, 5% derates. Hold is at SS with ideal clocks and no repair, so it is only indicative.
-Overflow and DRC count need global and detailed routing, which these runs do not reach.
+Runs at SS in ``func`` mode, 889 ps, 27 ps setup uncertainty, 5% derates. The placement runs use
+ideal clocks and placement parasitics, so their hold figure (at SS, no repair) is only indicative.
+Route-01 is a trial on an uncommitted working copy (see its record). DRC counts need detailed
+routing, which no run has reached yet.
 
 .. list-table::
    :header-rows: 1
@@ -49,3 +50,13 @@ Overflow and DRC count need global and detailed routing, which these runs do not
      - not routed
      - 228.1 x 144.2, 58.2%
      - ``place-03-noise-and-thresholds.rst``
+   * - route-01
+     - working copy between 36dfd07 and 678e01f, flow c05def1 with hooks in progress
+     - global route
+     - +28.2 (SS)
+     - 0
+     - -37.0 (SS), -33.1 (FF, 174 endpoints)
+     - 0
+     - not routed in detail
+     - not recorded; skew 158.5 ps at SS after the tree
+     - ``route-01-clock-tree-trial.rst``

@@ -17,8 +17,10 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-This is the trial netlist: the whole design at full size, placed on its designed floorplan. It is
-not signed off. Clock tree, routing, GDS and the whole sign-off run are the next milestone.
+This is the trial netlist: the whole design at full size, placed on its designed floorplan, with
+setup met at placement. It is not signed off. A first clock-tree and global-route trial has been
+made (route-01); detailed routing, GDS and the whole sign-off run are the next milestone. The
+figures below come from commit 678e01f (RTL) and c05def1 (flow) unless the row says otherwise.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
@@ -27,10 +29,10 @@ not signed off. Clock tree, routing, GDS and the whole sign-off run are the next
 | mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 | `signoff --only mutants`, commit 92fbd05 | met |
 | line and branch coverage | 90% | 99.8% of lines, 99.3% of branches | `signoff --only coverage`, commit 678e01f | met, in CI |
 | placed setup WNS at SS, `func` (trial milestone) | -45 ps or better | +58.4 ps, no failing endpoint | place-03 in [runs/runs.rst](runs/runs.rst) | met for the trial |
-| setup and hold in every mode at SS and FF, with OCV | no violation | not routed | none | open |
+| setup and hold in every mode at SS and FF, with OCV | no violation | not routed; trial after global route: SS setup +28.2 ps, FF hold -33.1 ps on 174 endpoints | route-01 (uncommitted working copy) | open |
 | SLVT share of cells | at most 25% | 0% at placement (61.5% LVT, 38.5% RVT) | place-03 | met at placement; repair after the tree may add SLVT |
-| `clk_bb` skew | at most 80 ps | no clock tree yet | none | open |
-| `clk_bb` flops behind clock gates | at least 85% | 625 gates in the netlist, share not yet measured by a script | none | open |
+| `clk_bb` skew | at most 80 ps | 158.5 ps at SS, 133.7 ps at FF (`scripts/check_clock.tcl`) | route-01 | open |
+| `clk_bb` flops behind clock gates | at least 85% | 98.1% (16,056 of 16,375 behind 628 gates) | route-01, `scripts/check_clock.tcl` | met on the trial tree |
 | static IR drop per rail | at most 2% | not run | none | open |
 | starting utilization, aspect | 54%, 1.6:1 | 54% at floorplan, 1.6:1 core (223.7 x 139.6 um); 58.2% after scan swap and placement | place-03 | met |
 | cells | about 50,000 planned, ceiling 100,000 | 70,086 placed (`LANES` = 2) | place-03 | recorded in the specification, Sizing |
@@ -70,5 +72,6 @@ and scan rules), `signoff run --early` on the placed database, and the floorplan
 the placed database with planted faults, which must fail.
 
 Other targets: `make model-check`, `make flow-place`, `make flow-check`, `make flow-report`,
-`make flow-image` and `make signoff` (the whole sign-off run, which needs a routed database that this
-milestone does not build yet).
+`make flow-image`, `make flow-cts`, `make flow-global-route`, `make flow-clock-check FLOW_STAGE=4_cts`
+and `make signoff` (the whole sign-off run, which needs a routed database that no committed run has
+built yet).
