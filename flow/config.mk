@@ -73,6 +73,11 @@ export CHEST_SCAN_CHAINS = 16
 # skipped, and post_cts.tcl reads the SDC again with the tree built before it
 # repairs setup and hold itself.
 export SKIP_CTS_REPAIR_TIMING = 1
+# The builder puts the clock gates and the ungated registers on separate
+# trees. Balancing the levels across the gates narrowed the registers'
+# latency spread at SS from 107 ps to 46 ps on trial placements. CTS_ARGS
+# replaces the flow's arguments, so those are repeated.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
 export PRE_CTS_TCL = $(CHEST_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(CHEST_FLOW)/post_cts.tcl
 # Hold is repaired 10 ps past zero at the fast corner, for the difference
@@ -84,6 +89,7 @@ export HOLD_SLACK_MARGIN = 10
 # lower layers'. Signals use M2 to M7 (MIN_ROUTING_LAYER, MAX_ROUTING_LAYER).
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = $(CHEST_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CHEST_FLOW)/post_global_route.tcl
 # The platform's list also offers SLVT decaps, which leak most. Fill and
 # decap come from the RVT library only.
 export FILL_CELLS = $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_R)

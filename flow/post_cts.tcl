@@ -150,6 +150,5 @@ detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+source [file join [file dirname [info script]] timing_summary.tcl]
+chest_timing_summary clock_tree

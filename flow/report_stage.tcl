@@ -17,14 +17,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built [expr {![string match 3_* $stage]}]
 
 # PARASITICS
-# Placement estimate up to the tree (clock wires as M5), global routes
-# after global routing, extraction once the nets are routed.
+# Placement estimate up to the tree (clock wires as M5), extraction once the
+# nets are routed. The global routes are not kept in the database, so the
+# global-route figures are in that stage's log (post_global_route.tcl).
 if {[string match {[34]_*} $stage]} {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 } elseif {[string match 5_1_* $stage]} {
-    read_guides $::env(RESULTS_DIR)/route.guide
-    estimate_parasitics -global_routing
+    utl::error FLW 951 "no parasitics for $stage here: its figures are in the stage log"
 } else {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
