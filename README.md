@@ -24,9 +24,9 @@ figures below come from commit 678e01f (RTL) and c05def1 (flow) unless the row s
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| weight cycles, first returned bin to last weight write, stalls excluded | at most 4,300 | 4,190 | bench `workload`, `signoff --only bench`, commit 92fbd05 | met |
-| bench runs on RTL | every run passes, under 40 s | 11 of 11 pass, about 8 s of simulation | same | met |
-| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 20 of 20 | `signoff --only mutants`, commit 92fbd05 | met |
+| weight cycles, first returned bin to last weight write, stalls excluded | at most 4,300 | 4,190 | bench `workload`, `signoff --only bench`, commit 678e01f | met |
+| bench runs on RTL | every run passes, under 40 s | 11 of 11 pass, about 8 s of simulation | `signoff --only bench`, commit 678e01f | met |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 (two survivors argued equivalent in the specification, Verification) | `signoff --only mutants`, commit 678e01f | met |
 | line and branch coverage | 90% | 99.8% of lines, 99.3% of branches | `signoff --only coverage`, commit 678e01f | met, in CI |
 | placed setup WNS at SS, `func` (trial milestone) | -45 ps or better | +58.4 ps, no failing endpoint | place-03 in [runs/runs.rst](runs/runs.rst) | met for the trial |
 | setup and hold in every mode at SS and FF, with OCV | no violation | not routed; trial after global route: SS setup +28.2 ps, FF hold -33.1 ps on 174 endpoints | route-01 (uncommitted working copy) | open |
