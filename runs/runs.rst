@@ -60,3 +60,13 @@ routing, which no run has reached yet.
      - not routed in detail
      - not recorded; skew 158.5 ps at SS after the tree
      - ``route-01-clock-tree-trial.rst``
+   * - cts-02
+     - RTL 678e01f, flow a20c22f
+     - clock tree
+     - +6.8 (SS)
+     - 0
+     - +20.6 (SS), +9.6 (FF)
+     - not routed
+     - not routed
+     - as place-03; skew 63.0 ps at SS, 41.5 ps at FF
+     - ``cts-02-balanced-tree.rst``

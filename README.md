@@ -18,8 +18,8 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 This is the trial netlist: the whole design at full size, placed on its designed floorplan, with
-setup met at placement. It is not signed off. A first clock-tree and global-route trial has been
-made (route-01); detailed routing, GDS and the whole sign-off run are the next milestone. The
+setup met at placement and after the clock tree. It is not signed off. Detailed routing, GDS and the
+whole sign-off run are the next milestone. The
 figures below come from commit 678e01f (RTL) and c05def1 (flow) unless the row says otherwise.
 
 | target | limit | measured | run | status |
@@ -29,10 +29,10 @@ figures below come from commit 678e01f (RTL) and c05def1 (flow) unless the row s
 | mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 (two survivors argued equivalent in the specification, Verification) | `signoff --only mutants`, commit 678e01f | met |
 | line and branch coverage | 90% | 99.8% of lines, 99.3% of branches | `signoff --only coverage`, commit 678e01f | met, in CI |
 | placed setup WNS at SS, `func` (trial milestone) | -45 ps or better | +58.4 ps, no failing endpoint | place-03 in [runs/runs.rst](runs/runs.rst) | met for the trial |
-| setup and hold in every mode at SS and FF, with OCV | no violation | not routed; trial after global route: SS setup +28.2 ps, FF hold -33.1 ps on 174 endpoints | route-01 (uncommitted working copy) | open |
-| SLVT share of cells | at most 25% | 0% at placement (61.5% LVT, 38.5% RVT) | place-03 | met at placement; repair after the tree may add SLVT |
-| `clk_bb` skew | at most 80 ps | 158.5 ps at SS, 133.7 ps at FF (`scripts/check_clock.tcl`) | route-01 | open |
-| `clk_bb` flops behind clock gates | at least 85% | 98.1% (16,056 of 16,375 behind 628 gates) | route-01, `scripts/check_clock.tcl` | met on the trial tree |
+| setup and hold in every mode at SS and FF, with OCV | no violation | after the tree in `func`: SS setup +6.8 ps, SS hold +20.6 ps, FF hold +9.6 ps (placement parasitics); not routed, shift not timed | cts-02 | open |
+| SLVT share of cells | at most 25% | 0.4% after the tree (340 of 85,653 cells) | cts-02 | met |
+| `clk_bb` skew | at most 80 ps | 63.0 ps at SS, 41.5 ps at FF after the tree (`scripts/check_clock.tcl`), placement parasitics | cts-02 (RTL 678e01f, flow a20c22f) | met after the tree; routed figure open |
+| `clk_bb` flops behind clock gates | at least 85% | 98.1% (16,056 of 16,375 behind 628 gates) | cts-02, `scripts/check_clock.tcl` | met |
 | static IR drop per rail | at most 2% | not run | none | open |
 | starting utilization, aspect | 54%, 1.6:1 | 54% at floorplan, 1.6:1 core (223.7 x 139.6 um); 58.2% after scan swap and placement | place-03 | met |
 | cells | about 50,000 planned, ceiling 100,000 | 70,086 placed (`LANES` = 2) | place-03 | recorded in the specification, Sizing |
