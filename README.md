@@ -5,7 +5,7 @@ dual-polarization single-carrier receiver. It captures the channel-estimation fi
 polarizations, correlates it with the Golay pair, sends the 128-tap responses to the baseband FFT,
 estimates the noise covariance from the tail taps, smooths the returned 512 bins and computes
 unbiased MMSE weights in two weight lanes. The equalizer reads one 104-bit weight word per bin. The
-block is one flat ASAP7 partition, top module `chest`, closed at 889 ps (1.125 GHz) at SS with eight
+block is one flat ASAP7 partition, top module `chest`, built for 889 ps (1.125 GHz) at SS with eight
 SRAM macros.
 
 ![Placed layout: front end green, weight lanes orange, smoothing purple, return red, weight store blue, through-bus bank teal at mid-height](runs/chest_place.png)
@@ -19,8 +19,8 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 This is the trial netlist: the whole design at full size, placed on its designed floorplan, with
 setup met at placement and after the clock tree. It is not signed off. Detailed routing, GDS and the
-whole sign-off run are the next milestone. The
-figures below come from commit 678e01f (RTL) and c05def1 (flow) unless the row says otherwise.
+whole sign-off run are the next milestone. The figures below come from commit 678e01f (RTL) and
+c05def1 (flow) unless the row says otherwise.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
