@@ -44,9 +44,12 @@ flow-cts:
 flow-global-route:
 	$(ORFS) do-grt
 
-# Detailed routing is most of the run, so it takes twelve threads.
+# Detailed routing is most of the run, so it takes twelve threads. The
+# ECO on the routed block follows it, before fill.
 flow-detail-route:
 	$(ORFS) NUM_CORES=12 do-5_2_route
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_drt.odb
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk flow-eco
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk flow-fill
 
 flow-fill:
@@ -142,3 +145,17 @@ flow-clock-check-fault:
 	grep -q "^FAIL: gated share" $(FLOW_WORK)/clock_fault.log
 	grep -q "^FAIL: SLVT share" $(FLOW_WORK)/clock_fault.log
 	echo "clock check failed on the planted faults, as it must"
+
+# ECO ON THE ROUTED BLOCK
+# flow-detail-route keeps the router's database as 5_2_drt.odb. The ECO
+# chooses threshold swaps on its extraction, and a second session applies
+# them to the router's database and writes 5_2_route.odb, which the fill
+# step reads.
+.PHONY: flow-eco
+flow-eco:
+	test -f $(FLOW_RESULTS)/5_2_drt.odb
+	rm -f $(FLOW_LOGS)/5_eco.log $(FLOW_LOGS)/5_eco_apply.log $(FLOW_RESULTS)/5_2_eco_swaps.txt
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	grep -q 'FLW-0964.*eco: done' $(FLOW_LOGS)/5_eco.log
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_eco_apply
+	grep -q 'FLW-0949.*eco_apply: done' $(FLOW_LOGS)/5_eco_apply.log

@@ -26,6 +26,8 @@ if {[string match {[34]_*} $stage]} {
 } elseif {[string match 5_1_* $stage]} {
     utl::error FLW 951 "no parasitics for $stage here: its figures are in the stage log"
 } else {
+    source [file join [file dirname [info script]] via_resistance.tcl]
+    chest_set_via_resistance
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
 }

@@ -9,7 +9,7 @@ proc chest_timing_summary {label} {
             foreach path $paths {
                 set total [expr {$total + [get_property $path slack]}]
             }
-            set worst [get_property [lindex [find_timing_paths -path_delay $side -scenes $scene] 0] slack]
+            set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
             utl::info FLW 950 [format "%s %s %s: worst %.1f ps, total %.1f ps, %d endpoints failing" \
                 $label $scene $check $worst $total [llength $paths]]
         }

@@ -5,7 +5,8 @@ Runs
 Runs at SS in ``func`` mode, 889 ps, 27 ps setup uncertainty, 5% derates. The placement runs use
 ideal clocks and placement parasitics, so their hold figure (at SS, no repair) is only indicative.
 Route-01 is a trial on an uncommitted working copy (see its record). Route-02 is the first routed
-block, and its figures are sign-off's (run signoff-01, extracted parasitics, hold at FF).
+block, and its figures are sign-off's (run signoff-01, extracted parasitics, hold at FF), as are
+those of route-03 and route-04.
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +91,13 @@ block, and its figures are sign-off's (run signoff-01, extracted parasitics, hol
      - 0 router violations; DRC not run
      - as route-02, 469,387 um of wire; IR drop 1.38% (VDD), 1.27% (VSS)
      - ``route-03-power-grid.rst``
+   * - route-04
+     - RTL 678e01f; route-03's routed block with the threshold-swap ECO of the commit that adds this row
+     - GDS, whole sign-off run (SIGNOFF OPEN: clocks, electrical)
+     - +10.4 (SS)
+     - 0
+     - +1.7 (FF), +11.8 (SS)
+     - 0
+     - clean (deck on 69 of 345 windows); 0 router violations
+     - as route-03; skew 69.7 ps at SS; IR drop 1.38% (VDD), 1.27% (VSS)
+     - ``route-04-eco.rst``

@@ -80,6 +80,8 @@ foreach net [$block getNets] {
     }
 }
 if {$wired} {
+    source [file join $root flow via_resistance.tcl]
+    chest_set_via_resistance $platform
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
     puts "parasitics: extracted from the routed wires"

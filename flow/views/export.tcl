@@ -24,6 +24,8 @@ puts -nonewline $file $abstract
 close $file
 
 # PARASITICS
+source [file join [file dirname [info script]] .. via_resistance.tcl]
+chest_set_via_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/chest.spef

@@ -1,0 +1,269 @@
+# ECO ON THE ROUTED BLOCK
+# Reads the router's database (5_2_drt.odb), extracts it as the final
+# report and sign-off do, mends setup at the slow corner and hold at the
+# fast corner by threshold swaps, and writes the swaps to 5_2_eco_swaps.txt,
+# which flow/eco_apply.tcl applies to give 5_2_route.odb, from which the
+# flow fills and finishes. What needs new wires is reported, not mended:
+# scan ports that meet logic with no buffer between, and clock pins over
+# the slew bound. Every finding comes from the extracted design, not from
+# a list of names. With CHEST_ECO_DRY=1 it reports the findings and stops.
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] timing_summary.tcl]
+load_design 5_2_drt.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set dry [expr {[info exists ::env(CHEST_ECO_DRY)] && $::env(CHEST_ECO_DRY)}]
+
+# PARASITICS
+# OpenRCX with the platform's rules and via resistances, as the final
+# report extracts.
+source [file join [file dirname [info script]] via_resistance.tcl]
+proc extract {spef} {
+    chest_set_via_resistance
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+# The port budgets count from the registers' mean clock arrival, so the
+# constraints are read again on the extracted clock.
+proc constrain {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(CHEST_SDC)
+    set_propagated_clock [all_clocks]
+}
+
+extract $::env(RESULTS_DIR)/5_2_eco_before.spef
+constrain
+chest_timing_summary eco_before
+
+# The specification's clock-pin slew limit is 60 ps at the typical corner,
+# which the flow does not load. On the long leaf wires that break it the
+# slew is set by the wire and reads the same at the slow corner (110 ps at
+# both on route-03), so the slow corner is held to 55 ps here.
+set clock_slew_bound 55.0
+# Margins of the repair, for the difference between this extraction and
+# sign-off's (2.6 ps of hold on route-03).
+set setup_margin 10.0
+set hold_margin 5.0
+
+# FINDINGS
+# Scan ports without a buffer of their own
+proc unbuffered_scan_ports {block} {
+    set found {}
+    foreach bterm [$block getBTerms] {
+        if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} continue
+        set net [$bterm getNet]
+        set iterms [$net getITerms]
+        set buffered [expr {[llength $iterms] == 1}]
+        foreach iterm $iterms {
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 0 }
+        }
+        if {!$buffered} { lappend found $bterm }
+    }
+    return $found
+}
+
+proc clock_driver {net} {
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} { return $candidate }
+    }
+    utl::error FLW 956 "clock net [$net getName] has no driving cell"
+}
+
+# Register and SRAM clock pins over the slew bound at the slow corner
+proc slow_clock_pins {block bound} {
+    set found {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] && ![$master isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getNet] getSigType] ne "CLOCK"} continue
+            set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "NULL" || $pin eq ""} continue
+            set vertex [lindex [$pin vertices] 0]
+            set slew 0.0
+            foreach rf {rise fall} {
+                set s [sta::time_sta_ui [$vertex slew $rf max]]
+                if {$s > $slew} { set slew $s }
+            }
+            if {$slew > $bound} { lappend found [list $iterm $slew] }
+        }
+    }
+    return $found
+}
+
+set ports [unbuffered_scan_ports $block]
+utl::info FLW 953 "[llength $ports] scan ports without a buffer: [lmap b $ports {$b getName}]"
+set slow_pins [slow_clock_pins $block $clock_slew_bound]
+utl::info FLW 954 "[llength $slow_pins] clock pins over $clock_slew_bound ps of slew at the slow corner"
+foreach entry $slow_pins {
+    lassign $entry iterm slew
+    set net [$iterm getNet]
+    set driver [clock_driver $net]
+    lassign [$iterm getAvgXY] - px py
+    lassign [$driver getAvgXY] - dx dy
+    utl::info FLW 955 [format "%s/%s %.1f ps, net %s, %d pins, driver %s (%s) %.1f um away" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew [$net getName] \
+        [llength [$net getITerms]] [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] \
+        [expr {(abs($px - $dx) + abs($py - $dy)) / double($dbu)}]]
+}
+puts "\nWORST SETUP PATH (slow)"
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
+puts "\nWORST HOLD PATH (fast)"
+report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1
+
+foreach {label side corner margin} [list setup max slow $setup_margin hold min fast $hold_margin] {
+    set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max [sta::time_ui_sta $margin]]
+    utl::info FLW 957 "[llength $paths] endpoints within $margin ps of $label at the $corner corner"
+}
+
+if {$dry} {
+    utl::info FLW 958 "dry run: no edits"
+    exit
+}
+
+# EDITS
+# Only threshold swaps: a cell takes the same cell of another threshold
+# flavour (R, L, SL), whose layout differs in the implant layers alone, so
+# no cell moves and no wire changes. A router ECO on this block was tried
+# and dropped: the detailed router's first pass, with the kept wires of
+# every other net, reported 967,758 violations a third of the way through
+# on route-03 (both with and without the kept nets' guides). The scan-port
+# buffers and the far clock pins need new wires and stay open.
+set flavours {R L SL}
+proc flavour_master {master step} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> base flavour]} { return "" }
+    set index [expr {[lsearch $::flavours $flavour] + $step}]
+    if {$index < 0 || $index >= [llength $::flavours]} { return "" }
+    set next [[ord::get_db] findMaster "$base[lindex $::flavours $index]"]
+    return [expr {$next eq "NULL" ? "" : $next}]
+}
+
+proc worst_end {side corner} {
+    return [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 \
+        -endpoint_path_count 1 -sort_by_slack] 0]
+}
+proc end_slack {end} { return [sta::time_sta_ui [$end slack]] }
+
+# The cells that drive the data pins of a path, as database instances;
+# the launch clock's tree is left alone.
+proc path_cells {path} {
+    set cells {}
+    foreach pin [$path pins] {
+        if {![$pin is_driver] || [$pin is_top_level_port]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set net [[$inst findITerm [$pin port_name]] getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} continue
+        if {$inst ni $cells} { lappend cells $inst }
+    }
+    return $cells
+}
+
+set swaps {}
+proc swap {inst master why} {
+    set from [[$inst getMaster] getName]
+    $inst swapMaster $master
+    lappend ::swaps [list [$inst getName] $from [$master getName] $why]
+    utl::info FLW 959 "[$inst getName]: $from to [$master getName] ($why)"
+}
+
+# Setup: on the worst path at the slow corner, the data cell whose swap to
+# the next faster flavour gains most is swapped, until the margin is met.
+for {set round 0} {$round < 200} {incr round} {
+    set end [worst_end max slow]
+    if {$end eq "" || [end_slack $end] >= $setup_margin} break
+    set before [end_slack $end]
+    set best ""
+    foreach inst [path_cells [$end path]] {
+        set faster [flavour_master [$inst getMaster] 1]
+        if {$faster eq ""} continue
+        set old [$inst getMaster]
+        $inst swapMaster $faster
+        set gain [expr {[end_slack [worst_end max slow]] - $before}]
+        $inst swapMaster $old
+        if {$best eq "" || $gain > [lindex $best 2]} { set best [list $inst $faster $gain] }
+    }
+    if {$best eq "" || [lindex $best 2] <= 0.0} {
+        utl::warn FLW 960 [format "setup: no threshold swap helps at %.1f ps" $before]
+        break
+    }
+    swap [lindex $best 0] [lindex $best 1] [format "setup %.1f ps" $before]
+}
+
+# Hold: on the worst path at the fast corner, the swap with the largest
+# gain among these is taken: a data cell one flavour slower, a cell of the
+# capture clock path from the register's clock gate down one flavour
+# faster, or the capturing register one flavour either way; a swap that
+# takes setup at the slow corner below its margin is not taken.
+proc capture_cells {end} {
+    set cells {}
+    set clock_path [$end target_clk_path]
+    if {$clock_path eq "NULL" || $clock_path eq ""} { return {} }
+    # The path's pins run from the register back to the clock port. The
+    # cells up to the register's clock gate, or else its leaf buffer alone,
+    # clock only that gate's group.
+    foreach pin [$clock_path pins] {
+        if {![$pin is_driver] || [$pin is_top_level_port]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst ni $cells} { lappend cells $inst }
+        if {[string match ICG* [[$inst getMaster] getName]]} { return $cells }
+    }
+    return [lrange $cells 0 0]
+}
+for {set round 0} {$round < 200} {incr round} {
+    set end [worst_end min fast]
+    if {$end eq "" || [end_slack $end] >= $hold_margin} break
+    set before [end_slack $end]
+    set candidates {}
+    foreach inst [path_cells [$end path]] {
+        lappend candidates [list $inst -1]
+    }
+    foreach inst [capture_cells $end] {
+        lappend candidates [list $inst 1]
+    }
+    # The capturing register's own hold time changes with its flavour.
+    set register [sta::sta_to_db_inst [[$end pin] instance]]
+    lappend candidates [list $register 1] [list $register -1]
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate inst step
+        set next [flavour_master [$inst getMaster] $step]
+        if {$next eq ""} continue
+        set old [$inst getMaster]
+        $inst swapMaster $next
+        set gain [expr {[end_slack [worst_end min fast]] - $before}]
+        set setup [end_slack [worst_end max slow]]
+        $inst swapMaster $old
+        if {$setup < $setup_margin} continue
+        if {$best eq "" || $gain > [lindex $best 2]} { set best [list $inst $next $gain] }
+    }
+    if {$best eq "" || [lindex $best 2] <= 0.0} {
+        utl::warn FLW 961 [format "hold: no threshold swap helps at %.1f ps" $before]
+        break
+    }
+    swap [lindex $best 0] [lindex $best 1] [format "hold %.1f ps" $before]
+}
+
+# The swaps are written out and applied to the router's database in a
+# session of its own (flow/eco_apply.tcl): the extraction here orders the
+# wires and stores its segments in this session's database, which then
+# streamed with fewer, joined paths.
+utl::info FLW 962 "[llength $swaps] threshold swaps"
+set file [open $::env(RESULTS_DIR)/5_2_eco_swaps.txt w]
+foreach entry $swaps {
+    lassign $entry inst from to why
+    puts $file [list $inst $from $to $why]
+}
+close $file
+
+# AFTER
+chest_timing_summary eco_after
+set slow_pins [slow_clock_pins $block $clock_slew_bound]
+utl::info FLW 963 "after: [llength [unbuffered_scan_ports $block]] scan ports without a buffer, [llength $slow_pins] clock pins over $clock_slew_bound ps at the slow corner"
+utl::info FLW 964 "eco: done"
