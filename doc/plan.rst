@@ -722,6 +722,11 @@ branch points. The SRAM clock pins join the register tree. Skew must be at most 
 (ICGx1, test enable from ``scan_en``) and clocks at most 32 flops. Where a gate would serve fewer
 than about eight flops, ``advance`` is used as a flop enable instead.
 
+After the tree is built, every register or clock-gate clock pin farther than 30 um from the driver
+of its leaf net gets a clock buffer of its own, shared with the other far pins within 30 um of it.
+On route-03 two such pins, 37 and 46 um from their leaf buffer, had 110 ps of slew at TT, against a
+limit of 60 ps.
+
 Flops and the tree use LVT, RVT recovers leakage off the critical paths, and SLVT stays at or below
 25% of the cells.
 
@@ -733,7 +738,28 @@ There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``. The RTL declares the por
 outputs low. The flow swaps in scan flops after floorplan and stitches the chains by location after
 global placement. ``scan_en`` drives the test enable of every clock gate, so every flop shifts. The
 reset synchronizers stay off the chains, no chain changes clock, and none ends on the first stage of
-a synchronizer.
+a synchronizer. The flow's port buffering leaves the scan outputs unbuffered, since a tie cell
+drives them until stitching, so the stitching gives each scan output a buffer of its own beside its
+pin.
+
+
+Closure after routing
+=====================
+
+The routed block is extracted with the platform's rules and the platform's via resistances, which
+the rules lack; without them the clock's insertion delay at SS read 80 ps short of sign-off's
+extraction on route-03. On that extraction a scripted stage (``flow/eco.tcl``, run by
+``make flow-detail-route`` after the router) mends setup at SS with a 10 ps margin and hold at FF
+with a 5 ps margin by threshold swaps alone: a cell takes the same cell of another flavour (R, L,
+SL), whose layout differs only in its implant layers, so no cell moves and no wire changes. A
+swap is kept only if setup keeps its margin. For hold, the swaps may make the capture clock's
+cells from the register's own clock gate down faster, which moves only that gate's group. The
+swaps are written to a file and applied in a session of their own to the router's database.
+
+Anything that needs new cells or wires (a buffer on a scan port, a clock buffer for far clock
+pins) is reported by the stage and mended upstream, at stitching and after the tree, because the
+detailed router could not route a changed block incrementally: its first pass reported about
+968,000 violations a third of the way through, with the kept wires of every other net.
 
 
 Targets

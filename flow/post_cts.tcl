@@ -130,6 +130,10 @@ dict for {macro pins} $sram_pins {
 }
 detailed_placement
 
+source [file join [file dirname [info script]] clock_far_sinks.tcl]
+chest_buffer_far_sinks $chest_far_sink_um
+detailed_placement
+
 # Arrivals as built
 estimate_parasitics -placement
 foreach iterm $::chest_sram_clock_pins {

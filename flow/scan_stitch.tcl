@@ -110,8 +110,10 @@ proc output_net {inst} {
 }
 
 # The constant that drives scan_out[i] comes from a tie cell, with or without
-# a port buffer in between. The buffer input, or else the port itself, is
-# moved to the chain's last QN, and the tie cell goes.
+# a port buffer in between. The buffer input is moved to the chain's last
+# QN; where the flow put no buffer (its port buffering leaves ports that a
+# constant drives alone), the port gets a buffer of its own beside its pin,
+# fed from the last QN. The tie cell goes.
 proc drive_scan_out {name net} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
@@ -130,8 +132,17 @@ proc drive_scan_out {name net} {
         $input connect $net
     } else {
         set tie_net $port_net
+        set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+        set buffer [odb::dbInst_create $block $master "scan_out_buffer_[string map {[ _ ] {}} $name]"]
+        set buffered [odb::dbNet_create $block "scan_out_port_[string map {[ _ ] {}} $name]"]
         $bterm disconnect
-        $bterm connect $net
+        $bterm connect $buffered
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffered
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+        utl::info FLW 923 "$name: port buffer [$buffer getName] added"
     }
     if {$tie_net ne "NULL"} {
         set loads 0

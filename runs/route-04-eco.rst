@@ -139,6 +139,25 @@ crossings, placement, grid, macros, routing, power (78.7 mW at TT on the workloa
 on VDD, 1.27% on VSS), the bench, coverage (99.8% of lines, 99.3% of branches) and mutants (28 of
 30, 20 of 20).
 
+Review findings R9 and R10, read in an STA session on sign-off's extracted parasitics and its
+copies of the Liberty files (the group report of ``flow/report_stage.tcl`` on those inputs; the
+session is not a committed target):
+
+.. code-block:: text
+
+    SLACK BY PATH GROUP (FF)
+    SRAM inputs             min    9.2 ps over  684 endpoints, worst at u_front/u_cap_ram_p1_r1/u_macro/wd_in[42]
+    correlator delay lines  min    7.0 ps over 6592 endpoints
+    advance sources         min   16.3 ps over  819 endpoints, worst at u_advance/eq_request$_SDFF_PP0_/SI
+    SLACK BY PATH GROUP (SS)
+    advance sources         max   45.1 ps over  819 endpoints, worst at u_front/u_send/g_entry[0].u_entry/g_slice[1].u_gate/u_icg/ENA
+
+The flow's own report of the same groups (``make flow-timing FLOW_STAGE=6_final``, platform Liberty)
+reads -20.5 ps at the SRAM inputs and -5.5 ps on the delay lines at FF, about 20 ps worse than
+the session above. Sign-off reads its own copies of the sequential libraries, which drop the clock
+gates' conditional arcs; that is the one difference of inputs found, and it was not tested as the
+cause.
+
 Own checks
 ==========
 

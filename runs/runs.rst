@@ -101,3 +101,13 @@ those of route-03 and route-04.
      - clean (deck on 69 of 345 windows); 0 router violations
      - as route-03; skew 69.7 ps at SS; IR drop 1.38% (VDD), 1.27% (VSS)
      - ``route-04-eco.rst``
+   * - route-05
+     - RTL 678e01f, flow of the commit that adds this row (scan-port and far-clock-pin buffers)
+     - global route
+     - +3.4 (SS, flow estimate)
+     - 0
+     - -18.2 (FF, flow estimate, 7 endpoints)
+     - 0
+     - not routed in detail
+     - as route-03, 58% after placement; 18 far-clock-pin buffers, 16 scan-port buffers
+     - ``route-05-upstream-fixes.rst``

@@ -8,7 +8,7 @@ unbiased MMSE weights in two weight lanes. The equalizer reads one 104-bit weigh
 block is one flat ASAP7 partition, top module `chest`, built for 889 ps (1.125 GHz) at SS with eight
 SRAM macros.
 
-![Routed layout of route-03 (M2 to M7): capture SRAM pairs in the west corners, tap SRAMs at the north centre, weight SRAMs on the east edge, the through-bus in the middle column](runs/chest_route.png)
+![Routed layout of route-04 (M2 to M7): capture SRAM pairs in the west corners, tap SRAMs at the north centre, weight SRAMs on the east edge, the through-bus in the middle column](runs/chest_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -17,40 +17,48 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The block has been routed to GDS and through one whole sign-off run in both modes at SS and FF
-(route-02 and its run signoff-01, RTL 678e01f, flow a20c22f with the fill fix of b874b91). It is
-not signed off. That run failed on static IR drop (4.6%), on the scan ports' buffers, on two slew
-figures and on items of the sign-off configuration and the testbench. The configuration and
-testbench items are fixed and passed again on route-02. The power grid was then rebuilt, and
-route-03 (the committed flow, GDS built) meets the IR limit at sign-off with 1.38% on VDD and 1.27%
-on VSS, but misses setup at SS by 28.4 ps on 5 endpoints, hold at FF by 13.9 ps on one input and
-the clock slew limit at TT on two pins (109.7 ps against 60).
-Only the layout, timing, power and drop groups were run on route-03. The RTL is frozen at commit
-678e01f.
+Run route-04 (RTL 678e01f; route-03's routed block with the flow's threshold-swap ECO, at the
+commit that adds its record) went through one whole sign-off run in both modes at SS, TT and FF
+(`signoff run signoff/chest.toml --record`). It gave SIGNOFF OPEN: 26 checks pass, among them
+timing in `func` and `shift`, DRC, LVS, equivalence, the RTL match, gate-level simulation, crossings
+and IR drop, and two stay open, both listed in [signoff/pending](signoff/pending):
 
-The figures below come from route-02 unless the row names route-03.
+* `electrical`: 11 scan outputs meet a flop with no port buffer between;
+* `clocks`: 2 clock pins have 109.7 ps of slew at TT against the limit of 60 ps, at the end of a
+  long leaf wire.
+
+Both need new cells and wires, which the routed block could not take: the detailed router's
+incremental pass failed (run record route-04). The flow now adds both upstream, a port buffer at
+stitching and a clock buffer for far clock pins after the tree; that flow (run route-05) has been
+run through global routing only, so the figures below do not include it. The block is not signed
+off. The RTL is frozen at commit 678e01f.
+
+The figures below come from route-04 unless the row names another run.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
 | weight cycles, first returned bin to last weight write, stalls excluded | at most 4,300 | 4,190 | bench `workload`, RTL 678e01f | met |
-| bench runs on RTL | every run passes, under 40 s | 11 of 11 pass | signoff-01 | met |
-| bench runs on the synthesized and routed netlists | every run from three random starts and all ones | 22 of 22 pass after the testbench waits for the first reset | `signoff --only gatesim` on route-02 | met on route-02 |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 (two survivors argued equivalent in the specification, Verification) | signoff-01 | met |
-| line and branch coverage | 90% | 99.8% of lines, 99.3% of branches | signoff-01, and in CI | met |
-| setup and hold in `func` and `shift` at SS and FF, with OCV | no violation | route-02: setup +25.0 ps at SS, hold +3.4 ps at FF (`func`), `shift` +528.6 and +3.4 ps; route-03: setup -28.4 ps at SS (5 endpoints), hold -13.9 ps at FF (1 endpoint) | signoff-01; route-03 | met on route-02, open on route-03 |
-| `clk_bb` skew, every register and SRAM clock pin | at most 80 ps | 69.7 ps at SS, 41.8 ps at FF, extracted (`make flow-clock-check`) | route-02 | met |
-| `clk_bb` flops behind clock gates | at least 85% | 98.1% (16,056 of 16,375 behind 628 gates) | route-02, `make flow-clock-check` | met |
-| SLVT share of cells | at most 25% | 0.4% (342 of 86,208) | route-02, `make flow-clock-check` | met |
-| static IR drop per rail | at most 2% | 1.38% VDD, 1.27% VSS (4.6% and 4.0% on route-02's first grid) | route-03, `signoff --only` layout, timing, power and drop groups | met on route-03 |
-| workload power | recorded | 78.4 mW at TT | signoff-01 | recorded |
-| scan shift through every chain | passes | 16 chains, 21,568 bits compared, no mismatch | `make scan-check` on route-02 | met |
+| bench runs on RTL | every run passes, under 40 s | 11 of 11 pass | route-04 sign-off | met |
+| bench runs on the synthesized and routed netlists | every run from three random starts and all ones | 22 of 22 pass | route-04 sign-off | met |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 (two survivors argued equivalent in the specification, Verification) | route-04 sign-off | met |
+| line and branch coverage | 90% | 99.8% of lines, 99.3% of branches | route-04 sign-off, and in CI | met |
+| setup and hold in `func` and `shift` at SS, TT and FF, with OCV | no violation | setup +10.4 ps at SS, hold +1.7 ps at FF (both modes); `shift` setup +564.5 ps | route-04 sign-off | met |
+| `clk_bb` skew, every register and SRAM clock pin | at most 80 ps | 69.7 ps at SS, 41.8 ps at FF, extracted (`make flow-clock-check`) | route-04 | met |
+| `clk_bb` flops behind clock gates | at least 85% | 98.1% (16,056 of 16,375 behind 628 gates) | route-04, `make flow-clock-check` | met |
+| SLVT share of cells | at most 25% | 0.4% (348 of 87,065) | route-04, `make flow-clock-check` | met |
+| clock-pin slew at TT | at most 60 ps | 109.7 ps, 2 of 16,462 pins over | route-04 sign-off | open |
+| a buffer on every digital port | every port | 11 scan outputs without one | route-04 sign-off | open |
+| static IR drop per rail | at most 2% | 1.38% VDD, 1.27% VSS | route-04 sign-off | met |
+| workload power | recorded | 78.7 mW at TT | route-04 sign-off | recorded |
+| scan shift through every chain | passes | 16 chains, 21,568 bits compared, no mismatch | `make scan-check` on route-04 | met |
 | four-state simulation, no control output unknown after reset | passes | passes on the RTL | `make xprop-check`, in CI | met |
-| DRC, LVS, antennas, routing | clean | clean (27,552 deck markers in rules that stock blocks break, not judged) | signoff-01 | met on route-02 |
-| starting utilization, aspect | 54%, 1.6:1 | 54% at floorplan, 1.6:1 core (223.7 x 139.6 um); 65% after routing | route-02 | met |
-| cells | about 50,000 planned, ceiling 100,000 | 70,903 synthesized (`LANES` = 2) | signoff-01 | recorded in the specification, Sizing |
+| DRC, LVS, routing | clean | clean (the deck ran on 69 of 345 windows, as the command draws them; 54,391 markers in 18 rules that stock blocks break, not judged) | route-04 sign-off | met |
+| starting utilization, aspect | 54%, 1.6:1 | 54% at floorplan, 1.6:1 core (223.7 x 139.6 um) | route-02 | met |
+| cells | about 50,000 planned, ceiling 100,000 | 70,903 synthesized (`LANES` = 2) | route-04 sign-off | recorded in the specification, Sizing |
 
 Every miss stands in [signoff/pending](signoff/pending) with its figure. The run records are in
-[runs/runs.rst](runs/runs.rst).
+[runs/runs.rst](runs/runs.rst), and the main figures of the last whole run in
+[runs/signoff.csv](runs/signoff.csv) (written by `signoff run --record`).
 
 ## Layout of the repository
 
@@ -85,8 +93,8 @@ and scan rules), `signoff run --early` on the placed database, and the floorplan
 the placed database with planted faults, which must fail.
 
 Other targets: `make model-check`, the flow stages `make flow-place`, `flow-cts`,
-`flow-global-route`, `flow-detail-route` and `flow-finish` (each on the database of the stage
-before, `FLOW_VARIANT` names the build), `make flow-clock-check FLOW_STAGE=6_final`,
+`flow-global-route`, `flow-detail-route` (the router, then the ECO of `flow-eco`, then fill) and
+`flow-finish` (each on the database of the stage before, `FLOW_VARIANT` names the build), `make flow-clock-check FLOW_STAGE=6_final`,
 `make scan-check`, `make xprop-check`, `make views` (the hand-off views in `build/views`, not
 committed) and `make signoff`. Each own check has a `-fault` target that plants a fault and
 requires the check to fail.
