@@ -13,9 +13,10 @@ Clocks
 * ``clk_bb`` (889 ps) and ``clk_cfg`` (5.0 ns, asynchronous to ``clk_bb``) enter on the south edge.
   There is no divided or generated clock inside the block.
 * The port budgets count from the mean clock arrival at the block's registers. The chip clock must
-  therefore be balanced to the block's insertion delay. Sign-off measured a mean arrival of
-  328 ps at SS, 247 ps at TT and 202 ps at FF for ``clk_bb``, and 73 ps at SS and 45 ps at FF for
-  ``clk_cfg`` (run signoff-01 on route-02). The Liberty views carry the same latency in their arcs.
+  therefore be balanced to the block's insertion delay. Sign-off measured a mean arrival at the
+  773 port registers of 342 ps at SS, 257 ps at TT and 211 ps at FF for ``clk_bb``, and 74 ps at
+  SS, 55 ps at TT and 45 ps at FF at the 44 port registers of ``clk_cfg`` (route-04's sign-off
+  run). The Liberty views carry the same latency in their arcs.
 * In ``shift`` both clocks run at 10 ns.
 * Both clocks must run while their reset is asserted and released, because every reset reaches the
   logic on clock edges.
