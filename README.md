@@ -17,8 +17,8 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Run route-04 (RTL 678e01f; route-03's routed block with the flow's threshold-swap ECO, at the
-commit that adds its record) went through one whole sign-off run in both modes at SS, TT and FF
+Run route-04 (RTL 678e01f; route-03's routed block through the threshold-swap ECO of flow commit
+052fdb5) went through one whole sign-off run in both modes at SS, TT and FF
 (`signoff run signoff/chest.toml --record`). It gave SIGNOFF OPEN: 26 checks pass, among them
 timing in `func` and `shift`, DRC, LVS, equivalence, the RTL match, gate-level simulation, crossings
 and IR drop, and two stay open, both listed in [signoff/pending](signoff/pending):
@@ -30,8 +30,10 @@ and IR drop, and two stay open, both listed in [signoff/pending](signoff/pending
 Both need new cells and wires, which the routed block could not take: the detailed router's
 incremental pass failed (run record route-04). The flow now adds both upstream, a port buffer at
 stitching and a clock buffer for far clock pins after the tree; that flow (run route-05) has been
-run through global routing only, so the figures below do not include it. The block is not signed
-off. The RTL is frozen at commit 678e01f.
+run through global routing only, so the figures below do not include it. `make signoff` has not
+been run end to end in one go: on route-04 its steps (the ECO, fill, GDS, the whole sign-off run,
+the own checks and the views) were run one by one. The block is not signed off. The RTL is frozen
+at commit 678e01f.
 
 The figures below come from route-04 unless the row names another run.
 
