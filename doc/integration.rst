@@ -14,9 +14,9 @@ Clocks
   There is no divided or generated clock inside the block.
 * The port budgets count from the mean clock arrival at the block's registers. The chip clock must
   therefore be balanced to the block's insertion delay. Sign-off measured a mean arrival at the
-  773 port registers of 342 ps at SS, 257 ps at TT and 211 ps at FF for ``clk_bb``, and 74 ps at
-  SS, 55 ps at TT and 45 ps at FF at the 44 port registers of ``clk_cfg`` (route-04's sign-off
-  run). The Liberty views carry the same latency in their arcs.
+  773 port registers of 354 ps at SS, 266 ps at TT and 218 ps at FF for ``clk_bb`` (route-06's
+  sign-off run; 342, 257 and 211 ps on route-04), and 74 ps at SS, 55 ps at TT and 45 ps at FF at
+  the 44 port registers of ``clk_cfg`` (route-04). The Liberty views carry the same latency in their arcs.
 * In ``shift`` both clocks run at 10 ns.
 * Both clocks must run while their reset is asserted and released, because every reset reaches the
   logic on clock edges.

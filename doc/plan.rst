@@ -751,8 +751,10 @@ the rules lack; without them the clock's insertion delay at SS read 80 ps short 
 extraction on route-03. On that extraction a scripted stage (``flow/eco.tcl``, run by
 ``make flow-detail-route`` after the router) mends setup at SS with a 10 ps margin and hold at FF
 with a 5 ps margin by threshold swaps alone: a cell takes the same cell of another flavour (R, L,
-SL), whose layout differs only in its implant layers, so no cell moves and no wire changes. A
-swap is kept only if setup keeps its margin. For hold, the swaps may make the capture clock's
+SL), whose layout differs only in its implant layers, so no cell moves and no wire changes. The
+driver of a net with an input over 97% of the Liberty's 320 ps slew limit at SS goes one flavour
+faster first. A hold swap is kept only if setup keeps its margin, and it never slows such a
+driver again. For hold, the swaps may make the capture clock's
 cells from the register's own clock gate down faster, which moves only that gate's group. The
 swaps are written to a file and applied in a session of their own to the router's database.
 

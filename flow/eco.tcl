@@ -49,6 +49,10 @@ set clock_slew_bound 55.0
 # sign-off's (2.6 ps of hold on route-03).
 set setup_margin 10.0
 set hold_margin 5.0
+# The Liberty's slew limit at the slow corner is 320 ps; sign-off's
+# extraction read up to 3.3 ps more than the flow's on the scan enable
+# nets of route-05, so the bound here is 3% under the limit.
+set slew_bound [expr {0.97 * 320.0}]
 
 # FINDINGS
 # Scan ports without a buffer of their own
@@ -97,8 +101,33 @@ proc slow_clock_pins {block bound} {
     return $found
 }
 
+# Input pins whose slew at the slow corner exceeds the bound, with their
+# slew
+proc slow_input_pins {block bound} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getNet] getSigType] in {POWER GROUND}} continue
+            set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "NULL" || $pin eq ""} continue
+            set vertex [lindex [$pin vertices] 0]
+            set slew 0.0
+            foreach rf {rise fall} {
+                set value [sta::time_sta_ui [$vertex slew $rf max]]
+                if {$value > $slew} { set slew $value }
+            }
+            if {$slew > $bound} { lappend found [list $iterm $slew] }
+        }
+    }
+    return $found
+}
+
 set ports [unbuffered_scan_ports $block]
 utl::info FLW 953 "[llength $ports] scan ports without a buffer: [lmap b $ports {$b getName}]"
+set slew_pins [slow_input_pins $block $slew_bound]
+utl::info FLW 924 [format "%d input pins over %.1f ps of slew at the slow corner" [llength $slew_pins] $slew_bound]
 set slow_pins [slow_clock_pins $block $clock_slew_bound]
 utl::info FLW 954 "[llength $slow_pins] clock pins over $clock_slew_bound ps of slew at the slow corner"
 foreach entry $slow_pins {
@@ -173,6 +202,29 @@ proc swap {inst master why} {
     utl::info FLW 959 "[$inst getName]: $from to [$master getName] ($why)"
 }
 
+# Slew: the driver of each net with a pin over the bound goes one flavour
+# faster, for up to three rounds. Those drivers are then left out of the
+# hold swaps, which would slow them again.
+set slew_drivers {}
+for {set round 0} {$round < 3 && [llength $slew_pins]} {incr round} {
+    set drivers {}
+    foreach entry $slew_pins {
+        foreach iterm [[[lindex $entry 0] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getInst] ni $drivers} { lappend drivers [$iterm getInst] }
+        }
+    }
+    foreach inst $drivers {
+        set faster [flavour_master [$inst getMaster] 1]
+        if {$faster eq ""} {
+            utl::warn FLW 925 "slew: [$inst getName] has no faster flavour"
+            continue
+        }
+        swap $inst $faster "slew"
+        if {$inst ni $slew_drivers} { lappend slew_drivers $inst }
+    }
+    set slew_pins [slow_input_pins $block $slew_bound]
+}
+
 # Setup: on the worst path at the slow corner, the data cell whose swap to
 # the next faster flavour gains most is swapped, until the margin is met.
 for {set round 0} {$round < 200} {incr round} {
@@ -233,6 +285,7 @@ for {set round 0} {$round < 200} {incr round} {
     set best ""
     foreach candidate $candidates {
         lassign $candidate inst step
+        if {$step < 0 && $inst in $slew_drivers} continue
         set next [flavour_master [$inst getMaster] $step]
         if {$next eq ""} continue
         set old [$inst getMaster]
@@ -265,5 +318,6 @@ close $file
 # AFTER
 chest_timing_summary eco_after
 set slow_pins [slow_clock_pins $block $clock_slew_bound]
-utl::info FLW 963 "after: [llength [unbuffered_scan_ports $block]] scan ports without a buffer, [llength $slow_pins] clock pins over $clock_slew_bound ps at the slow corner"
+set slew_pins [slow_input_pins $block $slew_bound]
+utl::info FLW 963 "after: [llength [unbuffered_scan_ports $block]] scan ports without a buffer, [llength $slow_pins] clock pins over $clock_slew_bound ps at the slow corner, [llength $slew_pins] input pins over $slew_bound ps"
 utl::info FLW 964 "eco: done"

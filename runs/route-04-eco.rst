@@ -176,7 +176,6 @@ Own checks
 Not done
 ========
 
-* The 11 unbuffered scan outputs and the two clock pins over the slew limit need new cells and
-  wires. The flow now adds both upstream (a port buffer at stitching, a clock buffer for clock pins
-  farther than 30 um from their leaf driver after the tree); that flow has been run to global
-  route only (route-05), so route-04 still carries both misses.
+* The 11 unbuffered scan outputs and the two clock pins over the slew limit needed new cells and
+  wires. The flow adds both upstream now (a port buffer at stitching, a clock buffer for clock pins
+  farther than 30 um from their leaf driver after the tree); run records route-05 and route-06.

@@ -102,12 +102,22 @@ those of route-03 and route-04.
      - as route-03; skew 69.7 ps at SS; IR drop 1.38% (VDD), 1.27% (VSS)
      - ``route-04-eco.rst``
    * - route-05
-     - RTL 678e01f, flow of the commit that adds this row (scan-port and far-clock-pin buffers)
-     - global route
-     - +3.4 (SS, flow estimate)
+     - RTL 678e01f, flow 411bc3e (scan-port and far-clock-pin buffers)
+     - GDS, whole sign-off run (SIGNOFF FAIL: electrical, 18 scan-enable pins 3.3 ps over the slew limit)
+     - +10.1 (SS)
      - 0
-     - -18.2 (FF, flow estimate, 7 endpoints)
+     - +4.0 (FF)
      - 0
-     - not routed in detail
-     - as route-03, 58% after placement; 18 far-clock-pin buffers, 16 scan-port buffers
+     - clean; 0 router violations
+     - as route-03; 18 far-clock-pin buffers, 16 scan-port buffers; 464,670 um of wire
+     - ``route-05-upstream-fixes.rst``
+   * - route-06
+     - RTL 678e01f, flow of the commit that adds this row (slew in the ECO); route-05's routed database
+     - GDS, whole sign-off run (SIGNOFF PASS)
+     - +10.1 (SS)
+     - 0
+     - +4.0 (FF)
+     - 0
+     - clean; 0 router violations
+     - as route-05; skew 76.3 ps at SS; IR drop 1.38% (VDD), 1.16% (VSS)
      - ``route-05-upstream-fixes.rst``

@@ -8,7 +8,7 @@ unbiased MMSE weights in two weight lanes. The equalizer reads one 104-bit weigh
 block is one flat ASAP7 partition, top module `chest`, built for 889 ps (1.125 GHz) at SS with eight
 SRAM macros.
 
-![Routed layout of route-04 (M2 to M7): capture SRAM pairs in the west corners, tap SRAMs at the north centre, weight SRAMs on the east edge, the through-bus in the middle column](runs/chest_route.png)
+![Routed layout of route-06 (M2 to M7): capture SRAM pairs in the west corners, tap SRAMs at the north centre, weight SRAMs on the east edge, the through-bus in the middle column](runs/chest_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -17,49 +17,48 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Run route-04 (RTL 678e01f; route-03's routed block through the threshold-swap ECO of flow commit
-052fdb5) went through one whole sign-off run in both modes at SS, TT and FF
-(`signoff run signoff/chest.toml --record`). It gave SIGNOFF OPEN: 26 checks pass, among them
-timing in `func` and `shift`, DRC, LVS, equivalence, the RTL match, gate-level simulation, crossings
-and IR drop, and two stay open, both listed in [signoff/pending](signoff/pending):
+Run route-06 (RTL 678e01f, the flow of the commit that records it) is the block built from synthesis by the
+committed flow: scan-port buffers at stitching, clock buffers for far clock pins after the tree,
+detailed routing, and the threshold-swap ECO with its slew repair (route-05's routed database,
+through the ECO of that commit). Its whole sign-off run in both modes at SS, TT and FF
+(`signoff run signoff/chest.toml --record`) gave **SIGNOFF PASS**: 28 checks pass (timing in `func` and `shift`, clocks, electrical, DRC, LVS,
+equivalence, the RTL match, gate-level simulation, crossings, IR drop and the rest), and frozen,
+antenna, rebuilt, levels, faults and record have nothing to judge. The pending list is empty, and
+the own checks pass on it. The block is signed off at route-06.
 
-* `electrical`: 11 scan outputs meet a flop with no port buffer between;
-* `clocks`: 2 clock pins have 109.7 ps of slew at TT against the limit of 60 ps, at the end of a
-  long leaf wire.
+The earlier runs' misses and how they closed are in the run records: route-04 (setup and hold by
+threshold swaps), route-05 (the scan-port buffers and clock slew upstream; its sign-off failed on
+18 scan-enable pins 3.3 ps over the slew limit) and route-06 (that slew in the ECO).
+`make signoff` has not been run end to end in one go: on route-06 its steps (flow, ECO, fill, GDS,
+the whole sign-off run, the own checks and the views) were run one by one. The RTL is frozen at
+commit 678e01f.
 
-Both need new cells and wires, which the routed block could not take: the detailed router's
-incremental pass failed (run record route-04). The flow now adds both upstream, a port buffer at
-stitching and a clock buffer for far clock pins after the tree; that flow (run route-05) has been
-run through global routing only, so the figures below do not include it. `make signoff` has not
-been run end to end in one go: on route-04 its steps (the ECO, fill, GDS, the whole sign-off run,
-the own checks and the views) were run one by one. The block is not signed off. The RTL is frozen
-at commit 678e01f.
-
-The figures below come from route-04 unless the row names another run.
+The figures below come from route-06 unless the row names another run.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
 | weight cycles, first returned bin to last weight write, stalls excluded | at most 4,300 | 4,190 | bench `workload`, RTL 678e01f | met |
-| bench runs on RTL | every run passes, under 40 s | 11 of 11 pass | route-04 sign-off | met |
-| bench runs on the synthesized and routed netlists | every run from three random starts and all ones | 22 of 22 pass | route-04 sign-off | met |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 (two survivors argued equivalent in the specification, Verification) | route-04 sign-off | met |
-| line and branch coverage | 90% | 99.8% of lines, 99.3% of branches | route-04 sign-off, and in CI | met |
-| setup and hold in `func` and `shift` at SS, TT and FF, with OCV | no violation | setup +10.4 ps at SS, hold +1.7 ps at FF (both modes); `shift` setup +564.5 ps | route-04 sign-off | met |
-| `clk_bb` skew, every register and SRAM clock pin | at most 80 ps | 69.7 ps at SS, 41.8 ps at FF, extracted (`make flow-clock-check`) | route-04 | met |
-| `clk_bb` flops behind clock gates | at least 85% | 98.1% (16,056 of 16,375 behind 628 gates) | route-04, `make flow-clock-check` | met |
-| SLVT share of cells | at most 25% | 0.4% (348 of 87,065) | route-04, `make flow-clock-check` | met |
-| clock-pin slew at TT | at most 60 ps | 109.7 ps, 2 of 16,462 pins over | route-04 sign-off | open |
-| a buffer on every digital port | every port | 11 scan outputs without one | route-04 sign-off | open |
-| static IR drop per rail | at most 2% | 1.38% VDD, 1.27% VSS | route-04 sign-off | met |
-| workload power | recorded | 78.7 mW at TT | route-04 sign-off | recorded |
-| scan shift through every chain | passes | 16 chains, 21,568 bits compared, no mismatch | `make scan-check` on route-04 | met |
+| bench runs on RTL | every run passes, under 40 s | 11 of 11 pass | route-06 sign-off | met |
+| bench runs on the synthesized and routed netlists | every run from three random starts and all ones | 22 of 22 pass | route-06 sign-off | met |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 (two survivors argued equivalent in the specification, Verification) | route-06 sign-off | met |
+| line and branch coverage | 90% | 99.8% of lines, 99.3% of branches | route-06 sign-off, and in CI | met |
+| setup and hold in `func` and `shift` at SS, TT and FF, with OCV | no violation | setup +10.1 ps at SS, hold +4.0 ps at FF (both modes); `shift` setup +575.1 ps | route-06 sign-off | met |
+| `clk_bb` skew, every register and SRAM clock pin | at most 80 ps | 76.3 ps at SS, 47.9 ps at FF, extracted (`make flow-clock-check`) | route-06 | met |
+| `clk_bb` flops behind clock gates | at least 85% | 98.1% (16,056 of 16,375 behind 628 gates) | route-06, `make flow-clock-check` | met |
+| SLVT share of cells | at most 25% | 0.4% (360 of 86,435) | route-06, `make flow-clock-check` | met |
+| clock-pin slew at TT | at most 60 ps | 26.1 ps worst | route-06 sign-off | met |
+| slew at SS | at most 320 ps | 309.7 ps worst | route-06 sign-off | met |
+| a buffer on every digital port | every port | every port | route-06 sign-off | met |
+| static IR drop per rail | at most 2% | 1.38% VDD, 1.16% VSS | route-06 sign-off | met |
+| workload power | recorded | 78.8 mW at TT | route-06 sign-off | recorded |
+| scan shift through every chain | passes | 16 chains, 21,568 bits compared, no mismatch | `make scan-check` on route-06 | met |
 | four-state simulation, no control output unknown after reset | passes | passes on the RTL | `make xprop-check`, in CI | met |
-| DRC, LVS, routing | clean | clean (the deck ran on 69 of 345 windows, as the command draws them; 54,391 markers in 18 rules that stock blocks break, not judged) | route-04 sign-off | met |
+| DRC, LVS, routing | clean | clean (the deck ran on 69 of the die's 345 windows, as the command draws them; 54,113 markers in 19 rules that stock blocks break, not judged) | route-06 sign-off | met |
 | starting utilization, aspect | 54%, 1.6:1 | 54% at floorplan, 1.6:1 core (223.7 x 139.6 um) | route-02 | met |
-| cells | about 50,000 planned, ceiling 100,000 | 70,903 synthesized (`LANES` = 2) | route-04 sign-off | recorded in the specification, Sizing |
+| cells | about 50,000 planned, ceiling 100,000 | 70,903 synthesized (`LANES` = 2) | route-06 sign-off | recorded in the specification, Sizing |
 
-Every miss stands in [signoff/pending](signoff/pending) with its figure. The run records are in
-[runs/runs.rst](runs/runs.rst), and the main figures of the last whole run in
+The pending list [signoff/pending](signoff/pending) is empty. The run records are in
+[runs/runs.rst](runs/runs.rst), and the main figures of the last whole run (route-06) in
 [runs/signoff.csv](runs/signoff.csv) (written by `signoff run --record`).
 
 ## Layout of the repository
