@@ -43,7 +43,7 @@ ci: model-check ci-function ci-xprop ci-flow ci-early ci-floorplan-fault
 SIGNOFF_OUT = build/signoff/chest
 SIGNOFF_OUTCOME = build/signoff/outcome.txt
 OWN_CHECKS = flow-check:3_place flow-floorplan-fault:3_place flow-clock-check:6_final flow-clock-check-fault:6_final \
-	scan-check:6_final scan-check-fault:6_final xprop-check:6_final xprop-check-fault:6_final views:6_final
+	scan-check:6_final scan-check-fault:6_final xprop-check:6_final xprop-check-fault:6_final views:6_final views-fault:6_final
 
 .PHONY: signoff signoff-checks
 

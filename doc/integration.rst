@@ -144,8 +144,10 @@ committed.
      - ``chest.lef``
      - abstract with pins on M4 and M5, supply pins on M9, the whole block obstructed on M1 to M8
    * - Liberty
-     - ``chest_ss.lib``, ``chest_ff.lib``
-     - timing models at SS and FF, each written in a session with only its corner loaded
+     - ``chest_ss.lib``, ``chest_ff.lib``; ``chest_ss_min.lib``, ``chest_ff_min.lib``
+     - timing models at SS and FF, each corner written in a session with only that corner loaded;
+       the late models (latest paths) for setup and the early models (earliest clock-to-output)
+       for hold
    * - netlist
      - ``chest.v``, ``chest_pg.v``
      - Verilog after scan stitching and routing, without and with supply pins
@@ -158,9 +160,18 @@ committed.
 
 The models are written from the ``func`` constraints without ``set_driving_cell``, because the
 model writer would add the clock port's driving cell to every arc. They contain no derate and no
-clock uncertainty, so the chip applies its own. Each arc is the latest path at its corner,
-including in the FF model that the chip's hold analysis reads. The ``shift`` constraints are in
-``constraints/chest_shift.sdc``.
+clock uncertainty, so the chip applies its own. The model writer keeps the latest path to each
+output, which would hide hold misses at the chip: the early model of each corner is the late model
+with each output's clock-to-output tables moved down by the gap between its latest and earliest
+arrival at that corner (rise and fall apart, read without derates). Read both at each corner, the
+late model with ``read_liberty -max`` and the early model with ``read_liberty -min``. On route-06
+(``make views``, run on that database after route-06's sign-off) the largest gap is 33.2 ps at
+SS and 18.7 ps at FF, both at ``cap_ready``; nine constant outputs have no clock-to-output arc.
+The input constraints are the same in both models: the writer keeps the largest setup and the
+largest hold of each input. ``make views`` checks that both read cleanly, that the early model
+has the late model's arcs and constraints and no value later than it, and ``make views-fault``
+requires that check to fail on an early model made later by 5 ps. The ``shift`` constraints are
+in ``constraints/chest_shift.sdc``.
 
 The kit's SRAM Liberty is a typical view, derated by 10% in our analysis. Every timing figure that
 passes through an SRAM, in the block's Liberty as well, is an estimate.

@@ -954,7 +954,9 @@ target that plants a fault and requires it to fail:
        equalizer read and an aborted field, with every control output known in every cycle after
        reset and at its reset level during reset
    * - ``views``
-     - builds the hand-off views and checks that they read back and agree with the netlist
+     - builds the hand-off views and checks that they read back and agree with the netlist, and that
+       each corner's early model has no clock-to-output later than its late model
+       (``views-fault`` plants one 5 ps later and requires the check to fail)
 
 RTL freeze
 ==========

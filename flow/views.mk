@@ -6,7 +6,7 @@ CHEST_GDS ?= $(FLOW_RESULTS)/6_final.gds
 PYTHON ?= python3
 
 VIEWS_EXPORTED = $(addprefix $(VIEWS_DIR)/,chest.v chest_pg.v chest.lef chest.spef chest.sdc)
-VIEWS_MODELS = $(VIEWS_DIR)/chest_ss.lib $(VIEWS_DIR)/chest_ff.lib
+VIEWS_MODELS = $(foreach corner,ss ff,$(VIEWS_DIR)/chest_$(corner).lib $(VIEWS_DIR)/chest_$(corner)_min.lib)
 VIEWS_MODEL_SDC = $(VIEWS_DIR)/work/chest_model.sdc
 VIEWS_SOURCES = $(VIEWS_DIR)/work/sources
 
@@ -50,12 +50,29 @@ $(VIEWS_MODEL_SDC): $(FLOW_ROOT)/constraints/chest_func.sdc
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	if grep -n 'set_driving_cell' $@; then rm -f $@; exit 1; fi
 
-$(VIEWS_MODELS): $(VIEWS_DIR)/chest_%.lib: $(VIEWS_DIR)/chest.spef $(VIEWS_MODEL_SDC) $(VIEWS_SCRIPTS)/timing_model.tcl
-	rm -f $@ $(VIEWS_LOGS)/model_$*.log
-	$(VIEWS_ORFS) run RUN_SCRIPT=$(VIEWS_SCRIPTS)/timing_model.tcl RUN_LOG_NAME_STEM=model_$* \
-		CHEST_VIEWS_CORNER=$(if $(filter ss,$*),slow,fast) CHEST_MODEL_SDC=$(VIEWS_MODEL_SDC) >/dev/null \
-		&& grep -q '^views model: done' $(VIEWS_LOGS)/model_$*.log \
-		|| { tail -n 20 $(VIEWS_LOGS)/model_$*.log; rm -f $@; exit 1; }
+# Each session writes one corner's model and its early model, which has
+# the earliest clock-to-output for the top's hold analysis.
+define views_model
+$(VIEWS_DIR)/chest_$(1).lib $(VIEWS_DIR)/chest_$(1)_min.lib &: $(VIEWS_DIR)/chest.spef $(VIEWS_MODEL_SDC) $(VIEWS_SCRIPTS)/timing_model.tcl
+	rm -f $(VIEWS_DIR)/chest_$(1).lib $(VIEWS_DIR)/chest_$(1)_min.lib $(VIEWS_LOGS)/model_$(1).log
+	$(VIEWS_ORFS) run RUN_SCRIPT=$(VIEWS_SCRIPTS)/timing_model.tcl RUN_LOG_NAME_STEM=model_$(1) \
+		CHEST_VIEWS_CORNER=$(2) CHEST_MODEL_SDC=$(VIEWS_MODEL_SDC) >/dev/null \
+		&& grep -q '^views model: done' $(VIEWS_LOGS)/model_$(1).log \
+		|| { tail -n 20 $(VIEWS_LOGS)/model_$(1).log; rm -f $(VIEWS_DIR)/chest_$(1).lib $(VIEWS_DIR)/chest_$(1)_min.lib; exit 1; }
+endef
+$(eval $(call views_model,ss,slow))
+$(eval $(call views_model,ff,fast))
+
+# The views check must fail on a copy whose FF early model is later than
+# the FF late model.
+.PHONY: views-fault
+views-fault: views
+	$(PYTHON) $(VIEWS_SCRIPTS)/views_fault.py $(VIEWS_DIR) $(VIEWS_DIR)/fault
+	if env CHEST_SLOW_LIBS="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
+		$(PYTHON) $(VIEWS_SCRIPTS)/check_views.py $(VIEWS_DIR)/fault > $(VIEWS_DIR)/fault.log 2>&1; then \
+		echo "views check passed a faulty early model"; exit 1; fi
+	grep -q '^FAIL: chest_ff_min.lib: [0-9]* clock-to-output arcs later than in chest_ff.lib' $(VIEWS_DIR)/fault.log
+	echo "views check failed on the planted fault, as it must"
 
 views-clean:
 	rm -rf $(VIEWS_DIR)

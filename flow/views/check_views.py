@@ -67,7 +67,8 @@ def read_model(path):
 
 
 # FILES
-names = ["chest.gds", "chest.lef", "chest.v", "chest_pg.v", "chest.spef", "chest.sdc", "chest_ss.lib", "chest_ff.lib"]
+names = ["chest.gds", "chest.lef", "chest.v", "chest_pg.v", "chest.spef", "chest.sdc", "chest_ss.lib", "chest_ff.lib",
+         "chest_ss_min.lib", "chest_ff_min.lib"]
 for name in names:
     path = views / name
     if not path.is_file() or path.stat().st_size == 0:
@@ -125,7 +126,9 @@ if "M9" in blocked:
 output = run_sta("read_models", "\n".join([
     f"read_liberty {views / 'chest_ss.lib'}",
     f"read_liberty {views / 'chest_ff.lib'}",
-    "foreach library {chest_ss chest_ff} {",
+    f"read_liberty {views / 'chest_ss_min.lib'}",
+    f"read_liberty {views / 'chest_ff_min.lib'}",
+    "foreach library {chest_ss chest_ff chest_ss_min chest_ff_min} {",
     '    if {[llength [get_lib_cells -quiet $library/chest]] != 1} { error "no cell chest in $library" }',
     "}",
     'puts "models read"',
@@ -169,6 +172,38 @@ if slower:
     fail(f"{len(slower)} clock-to-output arcs are not faster at FF, first {slower[0]}")
 else:
     print(f"clock-to-output arcs: {len(slow_outputs)}, every one faster at FF")
+
+# EARLY MODELS
+# Each early model has the late model's arcs and constraints, and no
+# clock-to-output value later than the late model's at the same load.
+for corner, late in (("ss", slow_outputs), ("ff", fast_outputs)):
+    early, early_checks = read_model(views / f"chest_{corner}_min.lib")
+    late_checks = slow_checks if corner == "ss" else fast_checks
+    if set(early) != set(late):
+        fail(f"chest_{corner}_min.lib and chest_{corner}.lib differ in clock-to-output arcs: "
+             f"{sorted(set(early) ^ set(late))[:3]}")
+        continue
+    if early_checks != late_checks:
+        fail(f"chest_{corner}_min.lib and chest_{corner}.lib differ in setup or hold constraints")
+    later = []
+    largest = (0.0, None)
+    for key in sorted(late):
+        index, late_values = late[key]
+        early_index, early_values = early[key]
+        if early_index != index:
+            fail(f"chest_{corner}_min.lib has another load index at {key[0]}")
+            continue
+        for late_delay, early_delay in zip(late_values, early_values):
+            if early_delay > late_delay + 1e-3:
+                later.append(key)
+                break
+            largest = max(largest, (late_delay - early_delay, key[0]))
+    if later:
+        fail(f"chest_{corner}_min.lib: {len(later)} clock-to-output arcs later than in chest_{corner}.lib, "
+             f"first {later[0]}")
+    else:
+        print(f"early model {corner}: {len(late)} clock-to-output arcs, none later than the late model's; "
+              f"largest gap {largest[0]:.1f} ps at {largest[1]}")
 
 # FIGURES
 # Clock-to-output at the SDC's 10 fF load, and the largest setup and hold

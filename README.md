@@ -96,7 +96,7 @@ the placed database with planted faults, which must fail.
 Other targets: `make model-check`, the flow stages `make flow-place`, `flow-cts`,
 `flow-global-route`, `flow-detail-route` (the router, then the ECO of `flow-eco`, then fill) and
 `flow-finish` (each on the database of the stage before, `FLOW_VARIANT` names the build), `make flow-clock-check FLOW_STAGE=6_final`,
-`make scan-check`, `make xprop-check`, `make views` (the hand-off views in `build/views`, not
+`make scan-check`, `make xprop-check`, `make views` (the hand-off views in `build/views`, with late and early Liberty models at SS and FF; not
 committed) and `make signoff`. Each own check has a `-fault` target that plants a fault and
 requires the check to fail.
 
