@@ -121,3 +121,13 @@ those of route-03 and route-04.
      - clean; 0 router violations
      - as route-05; skew 76.3 ps at SS; IR drop 1.38% (VDD), 1.16% (VSS)
      - ``route-05-upstream-fixes.rst``
+   * - route-07
+     - RTL 678e01f, flow a769c9c; ``make signoff`` from a clean checkout in one run (3 h 47 min)
+     - GDS, whole sign-off run (SIGNOFF PASS, record passes), own checks and views pass
+     - +10.1 (SS)
+     - 0
+     - +4.0 (FF)
+     - 0
+     - clean; 0 router violations
+     - the same final database as route-06 (equal SHA-1)
+     - ``route-07-make-signoff.rst``

@@ -29,9 +29,23 @@ the own checks pass on it. The block is signed off at route-06.
 The earlier runs' misses and how they closed are in the run records: route-04 (setup and hold by
 threshold swaps), route-05 (the scan-port buffers and clock slew upstream; its sign-off failed on
 18 scan-enable pins 3.3 ps over the slew limit) and route-06 (that slew in the ECO).
-`make signoff` has not been run end to end in one go: on route-06 its steps (flow, ECO, fill, GDS,
-the whole sign-off run, the own checks and the views) were run one by one. The RTL is frozen at
-commit 678e01f.
+
+Route-07 is `make signoff` run once from a clean checkout of commit a769c9c: flow to GDS, the whole
+sign-off run, every own check with its planted fault, and the views, in 3 h 47 min with exit
+status 0 and SIGNOFF PASS (29 checks pass, `record` among them). Its final database is the same
+file as route-06's (equal SHA-1), so the figures below hold for both. The RTL is frozen at commit
+678e01f.
+
+Open and thin points, none of them a failed check:
+
+- Hold at FF is +4.0 ps at worst, on top of the 8 ps hold uncertainty; 17 endpoints lie within
+  6 ps and 312 within 10 ps (route-06 sign-off reports). Flat timing in the chip may read hold
+  inside the block a few picoseconds worse.
+- `clk_bb` skew is 76.3 ps at SS against the limit of 80 ps.
+- The DRC deck ran on 69 of the die's 345 windows, as the command draws them.
+- The SRAM Liberty is a typical view, derated by 10%; figures through the SRAMs are estimates.
+- Liberty models: the model writer keeps only the latest path; the early models for hold are made
+  from them by moving each output's clock-to-output down by its gap (see the integration notes).
 
 The figures below come from route-06 unless the row names another run.
 
@@ -51,7 +65,8 @@ The figures below come from route-06 unless the row names another run.
 | a buffer on every digital port | every port | every port | route-06 sign-off | met |
 | static IR drop per rail | at most 2% | 1.38% VDD, 1.16% VSS | route-06 sign-off | met |
 | workload power | recorded | 78.8 mW at TT | route-06 sign-off | recorded |
-| scan shift through every chain | passes | 16 chains, 21,568 bits compared, no mismatch | `make scan-check` on route-06 | met |
+| scan shift through every chain | passes | 16 chains, 21,568 bits compared, no mismatch | `make scan-check` on route-06 and in route-07 | met |
+| `make signoff` from a clean checkout | passes | exit 0, SIGNOFF PASS, every own check and planted fault as required, 3 h 47 min | route-07 (a769c9c) | met |
 | four-state simulation, no control output unknown after reset | passes | passes on the RTL | `make xprop-check`, in CI | met |
 | DRC, LVS, routing | clean | clean (the deck ran on 69 of the die's 345 windows, as the command draws them; 54,113 markers in 19 rules that stock blocks break, not judged) | route-06 sign-off | met |
 | starting utilization, aspect | 54%, 1.6:1 | 54% at floorplan, 1.6:1 core (223.7 x 139.6 um) | route-02 | met |
