@@ -120,5 +120,6 @@ PASS (21,568 bits, no mismatch), its fault target PASS, ``views`` PASS. The four
 on the RTL and passed in CI at 411bc3e. The skew rose from 69.7 ps (route-04) to 76.3 ps at SS
 with the far-clock-pin buffers, 3.7 ps under the limit.
 
-``make signoff`` was not run in one go: route-06 came from route-05's stages and the ECO of this
-commit, run one by one.
+``make signoff`` was not run in one go for route-06: it came from route-05's stages and the ECO of
+this commit, run one by one. Route-07 (``route-07-make-signoff.rst``) then ran it in one go from a
+clean checkout and built the same final database.
