@@ -758,6 +758,14 @@ driver again. For hold, the swaps may make the capture clock's
 cells from the register's own clock gate down faster, which moves only that gate's group. The
 swaps are written to a file and applied in a session of their own to the router's database.
 
+A block's hold reads a few picoseconds worse in flat timing at the chip than alone, because the
+chip's clock port and tree drive it differently, so the same stage then takes every register and
+macro endpoint on to 10 ps of hold at FF on its own extraction. It uses only swaps to a slower
+flavour, on the path's data cells (the launching register among them) and on the capturing
+register, so that no other endpoint's hold falls and the clock tree, and with it the skew, is left
+as built. A swap is kept only if setup keeps its margin and the pins the cell drives stay under the
+slew bound; an endpoint that no such swap helps is listed in the stage's log.
+
 Anything that needs new cells or wires (a buffer on a scan port, a clock buffer for far clock
 pins) is reported by the stage and mended upstream, at stitching and after the tree, because the
 detailed router could not route a changed block incrementally: its first pass reported about

@@ -147,8 +147,9 @@ puts "\nWORST HOLD PATH (fast)"
 report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1
 
 foreach {label side corner margin} [list setup max slow $setup_margin hold min fast $hold_margin] {
+    # -slack_max is in the SDC's time unit, as the margins are.
     set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max [sta::time_ui_sta $margin]]
+        -endpoint_path_count 1 -slack_max $margin]
     utl::info FLW 957 "[llength $paths] endpoints within $margin ps of $label at the $corner corner"
 }
 
@@ -301,6 +302,93 @@ for {set round 0} {$round < 200} {incr round} {
         break
     }
     swap [lindex $best 0] [lindex $best 1] [format "hold %.1f ps" $before]
+}
+
+# Hold margin for the chip: flat timing at the top reads hold between a
+# block's own registers a few picoseconds worse than the block alone, so
+# every register and macro endpoint is taken on to hold_target. Only
+# swaps to a slower flavour are made here, on the data cells of the path
+# (the launching register among them) and on the capturing register, so
+# that no other endpoint's hold can fall; the clock tree is left alone,
+# so skew does not change. A swap is kept only if setup at the slow
+# corner stays at its margin and no pin that the cell drives goes over
+# the slew bound. An endpoint that no swap helps is left and counted.
+set hold_target 10.0
+utl::info FLW 981 [format "hold target %.1f ps at the fast corner for register and macro endpoints" $hold_target]
+
+proc endpoint_slack {name} {
+    set path [lindex [find_timing_paths -path_delay min -scenes fast -to [get_pins $name]] 0]
+    return [end_slack $path]
+}
+
+# Worst slew at the slow corner over the input pins that inst drives
+proc driven_slew {inst} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach sink [[$iterm getNet] getITerms] {
+            if {![$sink isInputSignal]} continue
+            set pin [sta::find_pin "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+            if {$pin eq "NULL" || $pin eq ""} continue
+            set vertex [lindex [$pin vertices] 0]
+            foreach rf {rise fall} {
+                set value [sta::time_sta_ui [$vertex slew $rf max]]
+                if {$value > $worst} { set worst $value }
+            }
+        }
+    }
+    return $worst
+}
+
+set left {}
+set target_swaps 0
+for {set round 0} {$round < 3000} {incr round} {
+    set end ""
+    foreach candidate [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $hold_target -sort_by_slack] {
+        set pin [$candidate pin]
+        if {[$pin is_top_level_port]} continue
+        if {[get_full_name $pin] in $left} continue
+        set end $candidate
+        break
+    }
+    if {$end eq ""} break
+    # A path end lives only until the next search, so everything needed
+    # from it is taken first.
+    set name [get_full_name [$end pin]]
+    set before [end_slack $end]
+    set candidates [path_cells [$end path]]
+    set register [sta::sta_to_db_inst [[$end pin] instance]]
+    if {$register ni $candidates} { lappend candidates $register }
+    set floor [expr {min([end_slack [worst_end min fast]], $hold_margin)}]
+    set best ""
+    foreach inst $candidates {
+        if {$inst in $slew_drivers} continue
+        set next [flavour_master [$inst getMaster] -1]
+        if {$next eq ""} continue
+        set old [$inst getMaster]
+        $inst swapMaster $next
+        set gain [expr {[endpoint_slack $name] - $before}]
+        set ok [expr {$gain > 0.0 && ($best eq "" || $gain > [lindex $best 2])}]
+        if {$ok} {
+            set ok [expr {[end_slack [worst_end max slow]] >= $setup_margin
+                && [end_slack [worst_end min fast]] >= $floor
+                && [driven_slew $inst] <= $slew_bound}]
+        }
+        $inst swapMaster $old
+        if {$ok} { set best [list $inst $next $gain] }
+    }
+    if {$best eq ""} {
+        lappend left $name
+        continue
+    }
+    swap [lindex $best 0] [lindex $best 1] [format "hold target %.1f ps at %s" $before $name]
+    incr target_swaps
+}
+utl::info FLW 982 [format "hold target: %d swaps, %d endpoints under %.1f ps that no swap helps" \
+    $target_swaps [llength $left] $hold_target]
+foreach name $left {
+    utl::info FLW 983 [format "hold target not reached: %s %.1f ps" $name [endpoint_slack $name]]
 }
 
 # The swaps are written out and applied to the router's database in a
