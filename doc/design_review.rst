@@ -87,7 +87,8 @@ of the first RTL. The specification carries every fix below, and a run marked op
        the 6,592 delay-line endpoints, after 469 hold buffers at global route; run route-04 (read
        in an STA session on sign-off's parasitics and Liberty copies): +9.2 ps and +7.0 ps; run
        route-06, read the same way: +6.7 ps and +7.0 ps at the D pins (the delay-line registers'
-       scan inputs +5.1 ps in sign-off's own report)
+       scan inputs +5.1 ps in sign-off's own report); run route-08 (hold target of 10 ps in the
+       ECO), read the same way: +7.4 ps, +10.4 ps at the D pins and +10.0 ps at the scan inputs
    * - R10
      - The ``advance`` budget used 25 ps for the gated branch and 20 ps for gate setup, where the
        kit gives about 70 ps and 57 ps.
@@ -95,8 +96,8 @@ of the first RTL. The specification carries every fix below, and a run marked op
      - Budget corrected. 691 ps remain against about 300 ps expected.
      - run route-02 with sign-off's parasitics and the tree built: worst path from the ``advance``
        sources +42.3 ps at SS (to a clock gate's enable), hold at FF +11.7 ps; run route-04, read
-       the same way as R9: +45.1 ps at SS, hold at FF +16.3 ps; run route-06: +38.8 ps at SS, hold
-       at FF +16.4 ps
+       the same way as R9: +45.1 ps at SS, hold at FF +16.3 ps; runs route-06 and route-08: +38.8 ps
+       at SS, hold at FF +16.4 ps
    * - A1
      - With segments 1 to 6 of each repetition the overlaps of each window with its neighbours do
        not cancel. The products with the following segment sum to -1 for (Ga, Gb) and to -1 for

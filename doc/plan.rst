@@ -762,8 +762,9 @@ A block's hold reads a few picoseconds worse in flat timing at the chip than alo
 chip's clock port and tree drive it differently, so the same stage then takes every register and
 macro endpoint on to 10 ps of hold at FF on its own extraction. It uses only swaps to a slower
 flavour, on the path's data cells (the launching register among them) and on the capturing
-register, so that no other endpoint's hold falls and the clock tree, and with it the skew, is left
-as built. A swap is kept only if setup keeps its margin and the pins the cell drives stay under the
+register, so that data paths only grow longer, and leaves the clock tree's cells as built; a
+register's slower flavour has a slightly lighter clock pin (0.520 fF in R against 0.540 fF in L for
+SDFHx1 at FF), which moves its leaf's arrivals by a fraction of a picosecond. A swap is kept only if setup keeps its margin and the pins the cell drives stay under the
 slew bound; an endpoint that no such swap helps is listed in the stage's log.
 
 Anything that needs new cells or wires (a buffer on a scan port, a clock buffer for far clock

@@ -309,8 +309,10 @@ for {set round 0} {$round < 200} {incr round} {
 # every register and macro endpoint is taken on to hold_target. Only
 # swaps to a slower flavour are made here, on the data cells of the path
 # (the launching register among them) and on the capturing register, so
-# that no other endpoint's hold can fall; the clock tree is left alone,
-# so skew does not change. A swap is kept only if setup at the slow
+# that data paths only grow longer; the clock tree's cells are left alone.
+# A register's slower flavour has a slightly lighter clock pin (SDFHx1 at
+# FF: 0.520 fF in R, 0.540 fF in L), which moves its leaf's arrivals by a
+# fraction of a picosecond. A swap is kept only if setup at the slow
 # corner stays at its margin and no pin that the cell drives goes over
 # the slew bound. An endpoint that no swap helps is left and counted.
 set hold_target 10.0

@@ -131,3 +131,13 @@ those of route-03 and route-04.
      - clean; 0 router violations
      - the same final database as route-06 (equal SHA-1)
      - ``route-07-make-signoff.rst``
+   * - route-08
+     - RTL 678e01f, flow db3fd7f (hold target 10 ps in the ECO); route-07's routed database
+     - GDS, whole sign-off run (SIGNOFF PASS), own checks and views pass
+     - +10.1 (SS)
+     - 0
+     - +4.7 (FF; register to register +7.4)
+     - 0
+     - clean; 0 router violations
+     - as route-06; 294 more threshold swaps (SDFHx1 L to R); skew 76.3 ps at SS
+     - ``route-08-hold-margin.rst``
