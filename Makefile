@@ -39,7 +39,7 @@ ci: model-check ci-function ci-xprop ci-flow ci-early ci-floorplan-fault
 # From a clean checkout: the flow to GDS, then the whole sign-off run, the
 # own checks and the hand-off views. Each result is a line of the outcome
 # file, and the target fails unless the command gives SIGNOFF PASS and
-# every own check passes. It takes about four hours on eight cores.
+# every own check passes. It takes three to four hours on this machine.
 SIGNOFF_OUT = build/signoff/chest
 SIGNOFF_OUTCOME = build/signoff/outcome.txt
 OWN_CHECKS = flow-check:3_place flow-floorplan-fault:3_place flow-clock-check:6_final flow-clock-check-fault:6_final \

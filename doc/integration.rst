@@ -164,10 +164,10 @@ clock uncertainty, so the chip applies its own. The model writer keeps the lates
 output, which would hide hold misses at the chip: the early model of each corner is the late model
 with each output's clock-to-output tables moved down by the gap between its latest and earliest
 arrival at that corner (rise and fall apart, read without derates). Read both at each corner, the
-late model with ``read_liberty -max`` and the early model with ``read_liberty -min``. In route-07
-(``make signoff`` from a clean checkout, whose final database is route-06's) the largest gap is
-33.2 ps at SS and 18.7 ps at FF, both at ``cap_ready``; nine constant outputs have no
-clock-to-output arc.
+late model with ``read_liberty -max`` and the early model with ``read_liberty -min``. In route-09
+(``make signoff`` from a clean checkout of the signed-off flow, whose final DEF is route-08's) the
+largest gap is 33.2 ps at SS and 18.7 ps at FF, both at ``cap_ready``, as in route-07; nine
+constant outputs have no clock-to-output arc.
 The input constraints are the same in both models: the writer keeps the largest setup and the
 largest hold of each input. ``make views`` checks that both read cleanly, that the early model
 has the late model's arcs and constraints and no value later than it, and ``make views-fault``

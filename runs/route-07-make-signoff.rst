@@ -1,6 +1,6 @@
-===========================================
+=================================================
 ``make signoff`` from a clean checkout (route-07)
-===========================================
+=================================================
 
 Run route-07 is ``make signoff`` run once, end to end, in a fresh clone of commit a769c9c (RTL
 678e01f) with an empty build folder: synthesis, floorplan, placement, clock tree, global and

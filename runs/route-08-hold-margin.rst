@@ -123,4 +123,5 @@ Open
 
 * Port-to-register hold stays at +4.7 ps; a delay cell there needs new wires, which the ECO does
   not make (run record route-04).
-* ``make signoff`` on the commit with this stage is run record route-09.
+* ``make signoff`` on a clean checkout with this stage is run route-09 (``route-09-make-signoff.rst``):
+  SIGNOFF PASS with these figures.

@@ -141,3 +141,13 @@ those of route-03 and route-04.
      - clean; 0 router violations
      - as route-06; 294 more threshold swaps (SDFHx1 L to R); skew 76.3 ps at SS
      - ``route-08-hold-margin.rst``
+   * - route-09
+     - RTL 678e01f, flow db3fd7f; ``make signoff`` from a clean checkout of 04ce0fd in one run (3 h 14 min)
+     - GDS, whole sign-off run (SIGNOFF PASS, record passes), own checks and views pass
+     - +10.1 (SS)
+     - 0
+     - +4.7 (FF; register to register +7.4)
+     - 0
+     - clean; 0 router violations
+     - the same final DEF and netlist as route-08 (equal SHA-1)
+     - ``route-09-make-signoff.rst``

@@ -32,11 +32,11 @@ threshold swaps), route-05 (the scan-port buffers and clock slew upstream; its s
 18 scan-enable pins 3.3 ps over the slew limit), route-06 (that slew in the ECO) and route-08 (hold
 margin for flat timing at the chip: register-to-register hold at FF from +5.1 to +7.4 ps at worst).
 
-Route-07 is `make signoff` run once from a clean checkout of commit a769c9c: flow to GDS, the whole
-sign-off run, every own check with its planted fault, and the views, in 3 h 47 min with exit
-status 0 and SIGNOFF PASS (29 checks pass, `record` among them); its final database is route-06's.
-The flow has changed since only in the ECO's hold target (route-08). The RTL is frozen at commit
-678e01f.
+Route-09 is `make signoff` run once from a clean checkout of commit 04ce0fd, which holds route-08's
+flow: flow to GDS, the whole sign-off run, every own check with its planted fault, and the views,
+in 3 h 14 min with exit status 0 and SIGNOFF PASS (29 checks pass, `record` among them against
+route-08's figures); its final DEF and netlist are route-08's files. Route-07 had done the same
+for commit a769c9c, before the ECO's hold target. The RTL is frozen at commit 678e01f.
 
 Open and thin points, none of them a failed check:
 
@@ -68,8 +68,8 @@ The figures below come from route-08 unless the row names another run.
 | a buffer on every digital port | every port | every port | route-08 sign-off | met |
 | static IR drop per rail | at most 2% | 1.38% VDD, 1.16% VSS | route-08 sign-off | met |
 | workload power | recorded | 78.7 mW at TT | route-08 sign-off | recorded |
-| scan shift through every chain | passes | 16 chains, 21,568 bits compared, no mismatch | `make scan-check` on route-08, and in route-07 | met |
-| `make signoff` from a clean checkout | passes | exit 0, SIGNOFF PASS, every own check and planted fault as required, 3 h 47 min | route-07 (a769c9c) | met |
+| scan shift through every chain | passes | 16 chains, 21,568 bits compared, no mismatch | `make scan-check` on route-08, and in route-09 | met |
+| `make signoff` from a clean checkout | passes | exit 0, SIGNOFF PASS, every own check and planted fault as required, 3 h 14 min | route-09 (04ce0fd) | met |
 | four-state simulation, no control output unknown after reset | passes | passes on the RTL | `make xprop-check`, in CI | met |
 | DRC, LVS, routing | clean | clean (the deck ran on 69 of the die's 345 windows, as the command draws them; 54,113 markers in 19 rules that stock blocks break, not judged) | route-08 sign-off | met |
 | starting utilization, aspect | 54%, 1.6:1 | 54% at floorplan, 1.6:1 core (223.7 x 139.6 um) | route-02 | met |
@@ -118,7 +118,7 @@ Other targets: `make model-check`, the flow stages `make flow-place`, `flow-cts`
 committed) and `make signoff`. Each own check has a `-fault` target that plants a fault and
 requires the check to fail.
 
-`make signoff` builds the block from a clean checkout to GDS (about four hours on this machine),
+`make signoff` builds the block from a clean checkout to GDS (3 h 47 min in route-07 and 3 h 14 min in route-09 on this machine),
 runs `signoff run signoff/chest.toml`, the own checks and `make views`, and writes one line for
 each to `build/signoff/outcome.txt`. It fails unless the command gives SIGNOFF PASS and every own
 check passes.
