@@ -43,7 +43,7 @@ ci: model-check ci-function ci-xprop ci-flow ci-early ci-floorplan-fault
 SIGNOFF_OUT = build/signoff/chest
 SIGNOFF_OUTCOME = build/signoff/outcome.txt
 OWN_CHECKS = flow-check:3_place flow-floorplan-fault:3_place flow-clock-check:6_final flow-clock-check-fault:6_final \
-	scan-check:6_final scan-check-fault:6_final xprop-check:6_final xprop-check-fault:6_final views:6_final views-fault:6_final
+	scan-check:6_final scan-check-fault:6_final xprop-check:6_final xprop-check-fault:6_final views-fault:6_final
 
 .PHONY: signoff signoff-checks
 
@@ -55,9 +55,16 @@ signoff:
 	$(MAKE) flow-finish
 	$(MAKE) signoff-checks
 
+# The views are built first, because sign-off compares the committed ones
+# in views/ with them.
 signoff-checks:
 	mkdir -p build/signoff
 	rm -f $(SIGNOFF_OUTCOME)
+	if $(MAKE) views > build/signoff/views.log 2>&1; then \
+		echo "views: PASS" >> $(SIGNOFF_OUTCOME); \
+	else \
+		echo "views: FAIL, see build/signoff/views.log" >> $(SIGNOFF_OUTCOME); \
+	fi
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > build/signoff/chest.log 2>&1; \
 		echo "signoff: exit $$?, $$(tail -n 1 build/signoff/chest.log)" >> $(SIGNOFF_OUTCOME)
 	for entry in $(OWN_CHECKS); do \

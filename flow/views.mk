@@ -6,6 +6,7 @@ CHEST_GDS ?= $(FLOW_RESULTS)/6_final.gds
 PYTHON ?= python3
 
 VIEWS_EXPORTED = $(addprefix $(VIEWS_DIR)/,chest.v chest_pg.v chest.lef chest.spef chest.sdc)
+VIEWS_SHIFT_SDC = $(VIEWS_DIR)/chest_shift.sdc
 VIEWS_MODELS = $(foreach corner,ss ff,$(VIEWS_DIR)/chest_$(corner).lib $(VIEWS_DIR)/chest_$(corner)_min.lib)
 VIEWS_MODEL_SDC = $(VIEWS_DIR)/work/chest_model.sdc
 VIEWS_SOURCES = $(VIEWS_DIR)/work/sources
@@ -16,7 +17,7 @@ VIEWS_ORFS = $(ORFS) NUM_CORES=4 LOG_DIR=$(VIEWS_LOGS) CHEST_LAYOUT=$(CHEST_LAYO
 
 .PHONY: views views-clean
 
-views: $(VIEWS_DIR)/chest.gds $(VIEWS_EXPORTED) $(VIEWS_MODELS)
+views: $(VIEWS_DIR)/chest.gds $(VIEWS_EXPORTED) $(VIEWS_SHIFT_SDC) $(VIEWS_MODELS)
 	env CHEST_SLOW_LIBS="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
 		$(PYTHON) $(VIEWS_SCRIPTS)/check_views.py $(VIEWS_DIR)
 
@@ -40,6 +41,14 @@ $(VIEWS_EXPORTED) &: $(CHEST_LAYOUT) $(VIEWS_SOURCES) $(FLOW_ROOT)/constraints/c
 	$(VIEWS_ORFS) run RUN_SCRIPT=$(VIEWS_SCRIPTS)/export.tcl RUN_LOG_NAME_STEM=export >/dev/null \
 		&& grep -q '^views export: done' $(VIEWS_LOGS)/export.log \
 		|| { tail -n 20 $(VIEWS_LOGS)/export.log; rm -f $(VIEWS_EXPORTED); exit 1; }
+
+# SHIFT-MODE SDC
+$(VIEWS_SHIFT_SDC): $(CHEST_LAYOUT) $(VIEWS_DIR)/chest.spef $(FLOW_ROOT)/constraints/chest_shift.sdc $(VIEWS_SCRIPTS)/export_shift.tcl
+	rm -f $@ $(VIEWS_LOGS)/export_shift.log
+	$(VIEWS_ORFS) run RUN_SCRIPT=$(VIEWS_SCRIPTS)/export_shift.tcl RUN_LOG_NAME_STEM=export_shift \
+		CHEST_SHIFT_SDC=$(FLOW_ROOT)/constraints/chest_shift.sdc >/dev/null \
+		&& grep -q '^views shift export: done' $(VIEWS_LOGS)/export_shift.log \
+		|| { tail -n 20 $(VIEWS_LOGS)/export_shift.log; rm -f $@; exit 1; }
 
 # TIMING MODELS
 # write_timing_model counts the clock port's driving cell into every arc,

@@ -91,4 +91,13 @@ reason = "four-phase start request and acknowledge, level status bits and the cl
 scheme = "qualified"
 from = ["u_cfg.noise_start", "u_cfg.loading", "u_cfg.fft_shift"]
 to = ["u_seq.noise_start", "u_seq.loading", "u_seq.fft_shift"]
-reason = "configuration words are stable while a start request is pending and are loaded only in the cycle that clk_bb takes the synchronized request"
+reason = "configuration words are stable while a start request is pending and are loaded only in the cycle that clk_bb takes the synchronized request; a clk_cfg reset in that window breaks this (the words return to their defaults while clk_bb may sample them, so a field can take the defaults or a mix), which the interface specification forbids by its usage rule under Resets: rst_cfg_n is not asserted alone between the start write and cfg_ack"
+
+# RELEASED VIEWS
+[[rebuilt]]
+committed = "views/chest.lef"
+built = "build/views/chest.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"

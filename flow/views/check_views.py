@@ -67,8 +67,8 @@ def read_model(path):
 
 
 # FILES
-names = ["chest.gds", "chest.lef", "chest.v", "chest_pg.v", "chest.spef", "chest.sdc", "chest_ss.lib", "chest_ff.lib",
-         "chest_ss_min.lib", "chest_ff_min.lib"]
+names = ["chest.gds", "chest.lef", "chest.v", "chest_pg.v", "chest.spef", "chest.sdc", "chest_shift.sdc", "chest_ss.lib",
+         "chest_ff.lib", "chest_ss_min.lib", "chest_ff_min.lib"]
 for name in names:
     path = views / name
     if not path.is_file() or path.stat().st_size == 0:
@@ -137,21 +137,26 @@ if "models read" not in output or re.search(r"^(Warning|Error)", output, re.M):
     fail("sta does not read both models cleanly (work/read_models.log)")
 
 # HANDED SDC ON THE NETLIST
+# Each mode's copy is read alone, and the shift copy must hold scan_en at 1.
 libraries = os.environ.get("CHEST_SLOW_LIBS", "").split()
 if not libraries:
     fail("CHEST_SLOW_LIBS names no Liberty files for the netlist")
 else:
-    output = run_sta("read_sdc", "\n".join(
-        [f"read_liberty {library}" for library in libraries] + [
-            f"read_verilog {views / 'chest.v'}",
-            "link_design chest",
-            'puts "reading sdc"',
-            f"read_sdc {views / 'chest.sdc'}",
-            'puts "sdc read"',
-        ]) + "\n")
-    sdc_output = output.split("reading sdc", 1)[-1]
-    if "sdc read" not in output or re.search(r"^(Warning|Error)", sdc_output, re.M):
-        fail("chest.sdc does not read cleanly on chest.v (work/read_sdc.log)")
+    for sdc, mode_value in (("chest.sdc", "0"), ("chest_shift.sdc", "1")):
+        output = run_sta(f"read_{sdc.replace('.', '_')}", "\n".join(
+            [f"read_liberty {library}" for library in libraries] + [
+                f"read_verilog {views / 'chest.v'}",
+                "link_design chest",
+                'puts "reading sdc"',
+                f"read_sdc {views / sdc}",
+                'puts "sdc read"',
+            ]) + "\n")
+        sdc_output = output.split("reading sdc", 1)[-1]
+        if "sdc read" not in output or re.search(r"^(Warning|Error)", sdc_output, re.M):
+            fail(f"{sdc} does not read cleanly on chest.v (work/read_{sdc.replace('.', '_')}.log)")
+        held = re.findall(r"^set_case_analysis (\S+) \[get_ports \{?scan_en\}?\]", (views / sdc).read_text(), re.M)
+        if held != [mode_value]:
+            fail(f"{sdc} holds scan_en at {held or 'nothing'}, not at {mode_value}")
 
 # CORNERS
 slow_outputs, slow_checks = read_model(views / "chest_ss.lib")
