@@ -85,6 +85,11 @@ Register port
   the FFT's own latency and at most 4,300 cycles of return, stall cycles excluded.
 * Poll ``busy`` for the end of a field. ``done`` stays high from the previous field until the next
   start is taken.
+* Never assert ``rst_cfg_n`` alone while a start is pending (from the write of ``CTRL.start``
+  until its ``cfg_ack``). The reset returns the configuration registers to their defaults while
+  ``clk_bb`` may be sampling them, so a field taken then can run with the defaults or a mix of
+  written and default bits. Where such a reset cannot be avoided, assert ``rst_bb_n`` with it,
+  then write the configuration and the start again (*Nosean-CHEST interface*, Resets, Usage rule).
 
 
 Through-bus

@@ -545,11 +545,31 @@ changes. Each count can be one edge later, depending on how the synchronizer res
 * A pending start is withdrawn and gets no acknowledge. The ``clk_bb`` domain may still take it if
   it was idle and had already seen the request, so either no field or one field follows.
   ``STATUS.busy`` tells which.
+* A field taken in that window can run with a configuration that was not written. The reset
+  returns ``NOISE_START``, ``LOADING`` and ``FFT_SHIFT`` to their defaults while the ``clk_bb``
+  domain may be sampling them, so the field gets the written values, the defaults, or a mix of
+  written and default bits where the reset meets the sampling edge. Its taps and weights are then
+  not those of the written configuration, and ``eq_wt_valid`` still rises at its end.
 * A running field finishes with the configuration it started with.
 * The master is expected to drop ``cfg_req`` in the same reset. A request still held after the reset
   is served as a new access.
 
 Neither reset alone ever produces a start.
+
+Usage rule
+----------
+
+``rst_cfg_n`` must not be asserted while a start is pending, that is from the write of
+``CTRL.start`` until its ``cfg_ack``. The register port holds ``cfg_ack`` low for that whole time,
+so a master sees the window. Where a ``clk_cfg`` reset cannot be kept out of it, the field that
+may follow must be discarded:
+
+#. Assert ``rst_bb_n`` as well, together with ``rst_cfg_n`` or before a field taken in the window
+   can end. This aborts that field, and ``eq_wt_valid`` stays low until a later field completes.
+#. After both resets have ended, write ``NOISE_START``, ``LOADING`` and ``FFT_SHIFT`` again,
+   then write ``CTRL.start``.
+
+The weights of the next completed field are then those of the written configuration.
 
 
 Where requests meet
@@ -581,7 +601,9 @@ Where requests meet
    * - ``clk_bb`` reset just after a start is taken
      - The field is aborted. The start is acknowledged once and is not taken again.
    * - ``clk_cfg`` reset while a start is held
-     - The start is withdrawn without an acknowledge. No field or one field follows (see Resets).
+     - The start is withdrawn without an acknowledge. No field or one field follows, and that field
+       may run with the defaults or a mix of written and default bits. This breaks the usage rule
+       (see Resets).
    * - ``STATUS`` read during a ``clk_bb`` reset
      - Acknowledged as usual. It returns ``bb_in_reset`` = 1, ``busy`` = 0, ``done`` = 0 once the
        synchronizers have caught up, and the old or the new value of each bit within two to three
