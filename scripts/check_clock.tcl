@@ -303,6 +303,31 @@ if {$direct_sinks || !$tree_cells} {
     }
 }
 
+# ARRIVAL LIST
+# With CHEST_CLOCK_DUMP set, every measured pin is written with its
+# arrival and the clock cells ahead of it, each with its own arrival.
+if {[info exists ::env(CHEST_CLOCK_DUMP)] && [info exists arrivals]} {
+    set dump [open $::env(CHEST_CLOCK_DUMP) w]
+    foreach entry $arrivals {
+        lassign $entry time name
+        set pin [dict get $timer_pins $name]
+        set chain {}
+        for {set level 0} {$level < 20} {incr level} {
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+            if {![llength $driver]} break
+            set inst [get_cells -of_objects [lindex $driver 0]]
+            set found [::clock_arrival::at_vertex [lindex [[lindex $driver 0] vertices] 0] rise]
+            set at [expr {[dict exists $found clk_bb] ? [sta::time_sta_ui [lindex [dict get $found clk_bb] 1]] : -1}]
+            lappend chain [format "%s:%s:%.1f" [get_full_name $inst] [get_property $inst ref_name] $at]
+            set pin [get_pins -quiet -of_objects $inst -filter "direction==input && (lib_pin_name==A || lib_pin_name==CLK)"]
+            if {![llength $pin]} break
+        }
+        puts $dump [format "%.2f %s %s" $time $name [join $chain " "]]
+    }
+    close $dump
+    puts "arrival list: [llength $arrivals] pins in $::env(CHEST_CLOCK_DUMP)"
+}
+
 # GATED SHARE
 set gate_masters {}
 dict for {inst name} $gates {
