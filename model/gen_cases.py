@@ -40,6 +40,9 @@ CASES = {
     "zero_input": {"seed": 1109, "noise_start": 96, "loading": 16, "fft_shift": 2,
                    "channel": "zero", "sigma": 0.0,
                    "text": "All-zero capture, every weight row takes the beta <= 0 path."},
+    "small_bins": {"seed": 1110, "noise_start": 96, "loading": 0, "fft_shift": 7,
+                   "channel": "multipath", "rms": 4.0, "sigma": 0.5,
+                   "text": "Weak multipath with light noise and no loading. Many rows clamp the exponent at 0."},
 }
 
 # single_path gains h[p][t]: multiples of 8 keep every correlator output exact after rounding
@@ -127,6 +130,7 @@ def case_files(name, result):
 def statistics(name, result):
     case = CASES[name]
     exponents = []
+    raw_exponents = []
     silent_rows = 0
     for b in range(512):
         trace = cm.lane_trace(cm.bin_matrix(result["smoothed"], b), result["rn"], result["delta"])
@@ -135,6 +139,7 @@ def statistics(name, result):
                 silent_rows += 1
             else:
                 exponents.append(trace["exp"][t])
+                raw_exponents.append(trace["e_raw"][t])
     y_peak = max(int(np.abs(result["y"][p][kind]).max()) for p in range(2) for kind in "ab")
     unsaturated = cm.fft_unsaturated(result["taps"], case["fft_shift"])
     return {
@@ -144,6 +149,9 @@ def statistics(name, result):
         "H": int(np.abs(unsaturated).max()),
         "H_saturated": int(np.count_nonzero(unsaturated != result["bins"])),
         "exp": (min(exponents), max(exponents)) if exponents else None,
+        "e_raw": (min(raw_exponents), max(raw_exponents)) if raw_exponents else None,
+        "clamped_low": sum(e < 0 for e in raw_exponents),
+        "clamped_high": sum(e > 15 for e in raw_exponents),
         "beta_rows": silent_rows,
         "rn": result["rn"],
     }
