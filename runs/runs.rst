@@ -151,3 +151,13 @@ those of route-03 and route-04.
      - clean; 0 router violations
      - the same final DEF and netlist as route-08 (equal SHA-1)
      - ``route-09-make-signoff.rst``
+   * - signoff-02
+     - RTL 678e01f, flow db3fd7f, limits with the outline goal (10d25d1); route-09's final database
+     - whole sign-off run with ``--record`` (SIGNOFF PASS, goals 2 of 2)
+     - +10.1 (SS)
+     - 0
+     - +4.7 (FF)
+     - 0
+     - clean
+     - 228.1 x 144.2 (32,878.6 um2, goal at most 32,900)
+     - ``signoff-02-outline-goal.rst``
