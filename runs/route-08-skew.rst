@@ -148,5 +148,11 @@ release 1.0. The margin stands there because the skew is within the specificatio
 arrivals in every path. The fix is the expected content of the next change of the flow, and the
 3.7 ps margin stays listed among the open points until then.
 
+Sign-off's ``clocks`` check, which judges the port registers' skew against the port budgets and
+passed, also records a figure ``clock_skew_ns`` of 0.0918 ns with no bound. It is taken over the
+check's own set of 16,470 clock pins, clock-gate inputs among them, and is not the quantity that
+the specification's 80 ps limit bounds, which ``make flow-clock-check`` measures over the register
+and SRAM clock pins.
+
 Not done: no trial of either fix was run, so their effect at the tree and after routing is not
 known. The FF corner was not read pin by pin.
