@@ -40,7 +40,10 @@ ci: model-check ci-function ci-xprop ci-flow ci-early ci-floorplan-fault
 # own checks and the hand-off views. Each result is a line of the outcome
 # file, and the target fails unless the command gives SIGNOFF PASS and
 # every own check passes. It takes three to four hours on this machine.
+# A release run adds SIGNOFF_FLAGS=--release, which holds the sign-off run
+# to the release bars.
 SIGNOFF_OUT = build/signoff/chest
+SIGNOFF_FLAGS ?=
 SIGNOFF_OUTCOME = build/signoff/outcome.txt
 OWN_CHECKS = flow-check:3_place flow-floorplan-fault:3_place flow-clock-check:6_final flow-clock-check-fault:6_final \
 	scan-check:6_final scan-check-fault:6_final xprop-check:6_final xprop-check-fault:6_final views-fault:6_final
@@ -65,7 +68,7 @@ signoff-checks:
 	else \
 		echo "views: FAIL, see build/signoff/views.log" >> $(SIGNOFF_OUTCOME); \
 	fi
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > build/signoff/chest.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > build/signoff/chest.log 2>&1; \
 		echo "signoff: exit $$?, $$(tail -n 1 build/signoff/chest.log)" >> $(SIGNOFF_OUTCOME)
 	for entry in $(OWN_CHECKS); do \
 		check=$${entry%%:*}; \
