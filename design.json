@@ -49,7 +49,8 @@
       "+test=backpressure",
       "+test=sram_stalls",
       "+test=sram_stalls +seed=4",
-      "+test=limits"
+      "+test=limits",
+      "+test=cfg_reset_start"
     ]
   },
   "spec": "doc/plan.rst",

@@ -158,7 +158,8 @@ of the first RTL. The specification carries every fix below, and a run marked op
        that window could get a new word while ``eq_wt_valid`` still promised the old field.
      - minor
      - ``eq_wt_valid`` falls at the first SRAM write of a field, counted or not.
-     - ``backpressure`` run (starved return); no run yet reads in that window, listed as a weakness
+     - ``backpressure`` run (starved return, bin 1 read in most cycles on both sides of the first
+       weight write); the window itself does not occur with two lanes, listed as a weakness
 
 The review also checked these and found them sound: the MMSE weight, the adjugate and the
 cancelling determinant, the products per bin against the multiplier slots of a lane, the

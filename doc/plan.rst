@@ -899,18 +899,40 @@ weight words bit-exactly against the model, and Rn through the weights.
        written in the return and in the capture (fields back to back)
    * - ``backpressure``
      - ``fft_tx_ready`` with long low stretches and equalizer reads during the send, a starved
-       return with junk beats ahead of bin 0, case ``zero_input``
+       return with junk beats ahead of bin 0, case ``zero_input``, then a field whose return gets
+       one bin every 25 cycles while bin 1 is read in most cycles, so that reads meet the first
+       weight write on both sides (the cycle of that write must read the new word)
    * - ``sram_stalls`` (seeds 1 and 4)
      - single and paired equalizer stalls at random spacing through whole fields, so that stalls
        follow every kind of SRAM read (cases ``single_path`` and ``tx1_silent``)
    * - ``limits``
      - cases ``full_scale``, ``noise_start_0`` and ``noise_start_127``, then a field built in the
        testbench (``rank_one``: the ``zero_input`` capture, LOADING 0, one rank-one bin repeated 512
-       times) in which every row takes the beta <= 0 path with non-zero g'
+       times) in which every row takes the beta <= 0 path with non-zero g', then ``small_bins``,
+       in which 379 of the 1,024 rows have a raw exponent below 0 in the model
+   * - ``cfg_reset_start``
+     - ``clk_cfg`` reset alone while a start is held: three offsets from the start write to an idle
+       engine (before the request crosses, after it, at the acknowledge edge) and four offsets of
+       -1.5 to +1.5 ``clk_bb`` cycles around the take of a start held until a field ends. A start
+       that runs is checked against the written values or the defaults, whichever can be decided,
+       and every reset is followed by a start with new values that is checked bit-exactly. A last
+       reset at +0.5 is followed by the recovery of the usage rule (*Nosean-CHEST interface*,
+       Resets), a ``clk_bb`` reset that aborts the field taken on the defaults
 
 Every run checks the through-bus (each beat out exactly one cycle later, also across both resets),
 the outputs held in each reset, the equalizer read latency and the absence of X on control
-outputs after reset.
+outputs after reset. A read requested with ``eq_wt_valid`` high in that cycle and the next must
+return the word of the last completed field.
+
+The ``cfg_reset_start`` run places its resets around the take by holding back bin 511 of the
+running field. The delay from bin 511 to ``eq_wt_valid`` is fixed, so the testbench can pick the
+release cycle that puts a ``clk_cfg`` edge at the wanted offset, and a reset more than half a
+cycle off its offset fails the run. The cases are chosen so that the two configurations differ in
+every weight word. ``noise_start_127`` runs with its own values (127, 256, 3), so its vectors
+decide the written values. ``single_path`` runs with the same values, and its vectors decide the
+defaults, because its noise taps are zero and only the loading changes its weights. A field that
+matches neither known set is counted as undecided and checked on the protocol only (taps,
+handshakes, ``eq_wt_valid``, 512 words read).
 
 The workload run prints ``FIGURE weight_cycles N`` once, with N the largest over its fields. For
 one field ``N = c1 - c0 - s``. Here c0 is the cycle in which bin 0 transfers on the FFT return, c1
@@ -925,16 +947,29 @@ Known weaknesses of the verification:
   only toggles a flag whose parity matches the slot at every compute with two lanes. The check's own
   proof timed out on both, and a trace comparison over four reset runs found no difference, which
   supports the argument but does not prove it.
-* A raw row exponent above 15 is not reachable with 16-bit bins, and one below 0 needs bins below
-  about 4, which no case has. The exponent clamp is exercised only by the model's random lane test
-  and the lane's own unit test, not by the top-level testbench.
+* A raw row exponent above 15 is not reachable with 16-bit bins, so the upper exponent clamp is
+  exercised only by the model's random lane test and the lane's own unit test.
 * The 12-bit saturation after the correlator cannot engage: the largest correlator output is
   16,328, which rounds to 2,041. The RTL leaves it out, and ``full_scale`` reaches the bound.
 * A ``clk_cfg`` reset within a few ``clk_bb`` cycles of a start being taken can let the field
   sample the register defaults instead of the written values, or a mix of both where the two
-  clock edges meet. The start is taken once, but with a configuration that was not written. No run
-  aims at that window.
-* No run reads the equalizer port in the window of finding A7.
+  clock edges meet. The start is taken once, but with a configuration that was not written. The
+  hazard is open, and the usage rule of *Nosean-CHEST interface* (Resets) keeps a master out of
+  it. ``cfg_reset_start`` covers only what zero-delay simulation shows: no hang, at most one field
+  per start, and a field on the defaults when the reset reaches the port between about one
+  ``clk_bb`` cycle before and one after the first cycle that shows ``eq_wt_valid`` (two of its
+  eight resets, as their weights show). A mix cannot appear there, because every configuration
+  flop resets at the same edge.
+* The window of finding A7 does not occur with two lanes. The first weight word is written in a
+  cycle in which the smoother is never waiting for a bin, so a starved return cannot hold that
+  write without ``advance``, and a write held by an equalizer request is not made at all. A probe
+  of the RTL's internal signals, run in a scratch build that is not kept in the project, counted no
+  such cycle in the ``backpressure``, ``sram_stalls``, ``limits`` and ``cfg_reset_start`` runs. The ``backpressure`` run reads bin 1 on both sides of
+  the first weight write, but no run can show that ``eq_wt_valid`` falls at an uncounted write.
+* The register-port master runs in tasks. In Verilator a nonblocking assignment made after
+  ``@(posedge clk_cfg)`` in a task is seen by the design at that same edge, so the port's inputs
+  in effect change just before the edge. No check depends on the exact ``cfg_ack`` latency, and
+  the offsets that ``cfg_reset_start`` prints from the start write are counted from that edge.
 * The four-state check runs on the RTL only. Icarus takes the ``else`` branch of ``if (rst)``
   while ``rst`` is still unknown, so a flop that depends on such a branch can look clean there. The
   check drives the control inputs unknown during reset for that reason, but no gate-level

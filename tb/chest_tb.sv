@@ -1,7 +1,7 @@
 module chest_tb;
 
   // CASES
-  localparam int CASES = 10;
+  localparam int CASES = 11;
   localparam int MULTIPATH_A = 0;
   localparam int MULTIPATH_B = 1;
   localparam int MULTIPATH_C = 2;
@@ -11,7 +11,8 @@ module chest_tb;
   localparam int NOISE_START_0 = 6;
   localparam int NOISE_START_127 = 7;
   localparam int ZERO_INPUT = 8;
-  localparam int RANK_ONE = 9;                // built here on the zero_input capture
+  localparam int SMALL_BINS = 9;
+  localparam int RANK_ONE = 10;               // built here on the zero_input capture
 
   // REGISTER MAP
   localparam logic [7:0] ADDR_CTRL = 8'h00;
@@ -30,18 +31,21 @@ module chest_tb;
   localparam int EQ_RANDOM = 1;
   localparam int EQ_ISOLATED = 2;
   localparam int EQ_DENSE = 3;
+  localparam int EQ_FIRST_WORD = 4;
   localparam int TX_ALWAYS = 0;
   localparam int TX_RANDOM = 1;
   localparam int TX_STRETCHES = 2;
   localparam int RX_STREAM = 0;
   localparam int RX_RANDOM = 1;
   localparam int RX_STARVED = 2;
+  localparam int RX_SPARSE = 3;
 
   // LIMITS
   localparam int MAX_ERRORS = 20;
   localparam int CFG_TIMEOUT = 50;            // clk_cfg cycles
   localparam int START_TIMEOUT = 8000;        // clk_cfg cycles; a start may wait for a whole field
   localparam int FIELD_TIMEOUT = 40000;       // clk_bb cycles
+  localparam real CFG_PERIOD_NS = 5.0;
 
   // PORTS
   logic         clk_bb = 1'b0;
@@ -182,6 +186,7 @@ module chest_tb;
       NOISE_START_0:   return "noise_start_0";
       NOISE_START_127: return "noise_start_127";
       ZERO_INPUT:      return "zero_input";
+      SMALL_BINS:      return "small_bins";
       default:         return "rank_one";
     endcase
   endfunction
@@ -295,8 +300,15 @@ module chest_tb;
   int  eq_mode = EQ_IDLE;
   int  thru_rate = 50;
   int  eq_force_until = 0;                    // request in every cycle up to this one
+  int  rx_sparse_gap = 24;                    // idle cycles after each return beat in RX_SPARSE
+  int  rx_last_hold = 0;                      // cycles bin 511 is held back after bin 510
+  bit  rx_aim = 1'b0;                         // hold bin 511 until rx_last_release instead
+  int  rx_last_release = 0;
   int  start_command_count = 0;
   int  start_command_case = 0;
+  int  start_command_written = 0;             // case whose weights hold for the written configuration, -1 if none
+  int  start_command_default = -1;           // the same for the register defaults
+  bit  start_command_loose = 1'b0;            // the field may run on either configuration
 
   // RESET STATE
   int  bb_low_count = 0;                      // consecutive clk_bb samples with rst_bb_n low
@@ -310,8 +322,14 @@ module chest_tb;
   // FIELD STATE
   bit  field_active = 1'b0;
   int  field_case = 0;
+  int  field_written_case = 0;
+  int  field_default_case = -1;
+  bit  field_loose = 1'b0;
   bit  pending_valid = 1'b0;
   int  pending_case = 0;
+  int  pending_written_case = 0;
+  int  pending_default_case = -1;
+  bit  pending_loose = 1'b0;
   int  start_seen_count = 0;
   bit  dut_aligned = 1'b0;
   int  cap_count = 0;                         // beats of the field the design has stored
@@ -319,6 +337,13 @@ module chest_tb;
   int  fields_done = 0;
   int  fields_aborted = 0;
   int  figure_max = -1;
+  int  capture_phases = 0;                    // rising edges of cap_ready
+  bit  cap_ready_previous = 1'b0;
+  int  drain_cycles = 0;                      // from bin 511 to eq_wt_valid, last field
+  realtime complete_time = 0;
+  realtime bb_edge_time = 0;
+  realtime bb_period = 0;
+  int  last_weights_case = -1;                // weights behind eq_wt_valid, -1 if not known
 
   // CAPTURE SOURCE STATE
   int  source_queue [$];
@@ -350,6 +375,8 @@ module chest_tb;
   bit           history_readback [8] = '{default: 1'b0};
   bit           history_quiet [8] = '{default: 1'b0};
   bit           history_solid [8] = '{default: 1'b0};
+  bit           history_wt [8] = '{default: 1'b0};
+  int           promised_reads = 0;
   int           stall_total = 0;
   int           stall_at_first = 0;
   int           eq_burst_left = 0;
@@ -358,6 +385,14 @@ module chest_tb;
   logic [CASES-1:0] word_cases [512] = '{default: '0};
   bit           readback_active = 1'b0;
   int           readback_case = 0;
+  bit           readback_loose = 1'b0;
+  int           readback_written_case = 0;
+  int           readback_default_case = -1;
+  int           readback_written_hits = 0;
+  int           readback_default_hits = 0;
+  int           loose_written = 0;
+  int           loose_default = 0;
+  int           loose_undecided = 0;
   int           readback_issued = 0;
   int           readback_verified = 0;
   int           readback_base = 0;
@@ -365,6 +400,17 @@ module chest_tb;
   int           words_verified = 0;
   int           reads_checked = 0;
   bit           wt_previous = 1'b0;
+
+  // FIRST WEIGHT WRITE WATCH
+  bit           first_word_watch = 1'b0;
+  bit           first_word_dense = 1'b0;
+  bit           first_word_gap = 1'b0;
+  int           first_word_fall = -1;
+  int           first_word_rx_last = 0;
+  int           first_word_old_reads = 0;
+  int           first_word_new_reads = 0;
+  int           first_word_last_old = -1;
+  int           first_word_first_new = -1;
 
   // THROUGH-BUS STATE
   bit           thru_sent_valid = 1'b0;
@@ -374,12 +420,20 @@ module chest_tb;
   int           thru_beats = 0;
 
   // FIELD BOOKKEEPING
-  function automatic void open_field(input int c);
+  function automatic void open_field(input int c, input int written, input int fallback, input bit loose);
     field_case = c;
+    field_written_case = written;
+    field_default_case = fallback;
+    field_loose = loose;
     field_active = 1'b1;
     dut_aligned = 1'b0;
     cap_count = 0;
     rx_count = 0;
+  endfunction
+
+  function automatic void open_pending();
+    pending_valid = 1'b0;
+    open_field(pending_case, pending_written_case, pending_default_case, pending_loose);
   endfunction
 
   function automatic void register_start(input int c);
@@ -390,8 +444,11 @@ module chest_tb;
     if (field_active) begin
       pending_valid = 1'b1;
       pending_case = c;
+      pending_written_case = start_command_written;
+      pending_default_case = start_command_default;
+      pending_loose = start_command_loose;
     end else begin
-      open_field(c);
+      open_field(c, start_command_written, start_command_default, start_command_loose);
     end
   endfunction
 
@@ -406,8 +463,7 @@ module chest_tb;
     capture_close_cycle = cycle;
     rx_window = 1'b0;
     if (pending_valid) begin
-      pending_valid = 1'b0;
-      open_field(pending_case);
+      open_pending();
     end
   endfunction
 
@@ -420,10 +476,13 @@ module chest_tb;
       figure_max = figure;
     end
     fields_done++;
-    $display("cycle %0d: field of %s done, weight_cycles %0d, stalls %0d", cycle, case_name(field_case), figure,
-             stall_total - stall_at_first);
+    drain_cycles = cycle - rx_done_cycle;
+    complete_time = bb_edge_time;
+    $display("cycle %0d: field of %s done, weight_cycles %0d, stalls %0d, %0d cycles after bin 511", cycle,
+             case_name(field_case), figure, stall_total - stall_at_first, drain_cycles);
+    last_weights_case = field_loose ? -1 : field_written_case;
     for (int b = 0; b < 512; b++) begin
-      word_known[b] = 1'b1;
+      word_known[b] = !field_loose;
       word_cases[b] = '0;
       word_cases[b][field_case] = 1'b1;
       if (pending_valid) begin
@@ -432,15 +491,54 @@ module chest_tb;
     end
     // Bins 0 and 511 are written last, so they are read first to catch an early eq_wt_valid.
     readback_active = 1'b1;
-    readback_case = field_case;
+    readback_case = field_written_case;
+    readback_loose = field_loose;
+    readback_written_case = field_written_case;
+    readback_default_case = field_default_case;
+    readback_written_hits = 0;
+    readback_default_hits = 0;
     readback_issued = 0;
     readback_verified = 0;
     readback_base = $urandom_range(511, 0);
     readback_stride = 2 * $urandom_range(255, 0) + 1;
     field_active = 1'b0;
     if (pending_valid) begin
-      pending_valid = 1'b0;
-      open_field(pending_case);
+      open_pending();
+    end
+  endfunction
+
+  // A field that may have sampled the defaults is judged on its whole readback. Each case used here differs from
+  // its other configuration in every word, so a full match names the configuration.
+  function automatic void judge_loose_field();
+    int decided;
+    decided = -1;
+    if (readback_written_case >= 0 && readback_written_hits == 514) begin
+      decided = readback_written_case;
+      loose_written++;
+      $display("cycle %0d: field ran on the written configuration (weights of %s)", cycle,
+               case_name(decided));
+    end else if (readback_default_case >= 0 && readback_default_hits == 514) begin
+      decided = readback_default_case;
+      loose_default++;
+      $display("cycle %0d: field ran on the register defaults (weights of %s)", cycle, case_name(decided));
+    end else if (readback_written_case >= 0 && readback_default_case >= 0) begin
+      report_error($sformatf("weights match neither configuration (%0d and %0d of 514 reads)",
+                             readback_written_hits, readback_default_hits));
+    end else if (readback_written_case >= 0) begin
+      loose_undecided++;
+      $display("cycle %0d: configuration not decidable, protocol checked only (%0d of 514 reads match the written one)",
+               cycle, readback_written_hits);
+    end else begin
+      loose_undecided++;
+      $display("cycle %0d: configuration not decidable, protocol checked only (%0d of 514 reads match the defaults)",
+               cycle, readback_default_hits);
+    end
+    if (decided >= 0 && eq_wt_valid === 1'b1) begin
+      last_weights_case = decided;
+      for (int b = 0; b < 512; b++) begin
+        word_known[b] = 1'b1;
+        word_cases[b][decided] = 1'b1;
+      end
     end
   endfunction
 
@@ -468,8 +566,13 @@ module chest_tb;
     logic [8:0]  next_addr;
     int          old;
     int          word;
+    bit          promised;
 
     cycle++;
+    if (bb_edge_time > 0) begin
+      bb_period = $realtime - bb_edge_time;
+    end
+    bb_edge_time = $realtime;
 
     // RESET TRACKING
     if (!rst_bb_n) begin
@@ -567,6 +670,10 @@ module chest_tb;
     if (bb_started && cap_ready === 1'b1 && !(field_active && cap_count < 1024) && cycle > capture_close_cycle + 2) begin
       report_error("cap_ready high outside a capture phase");
     end
+    if (bb_started && cap_ready === 1'b1 && !cap_ready_previous) begin
+      capture_phases++;
+    end
+    cap_ready_previous = cap_ready === 1'b1;
     if (!source_active && source_queue.size() > 0) begin
       source_case = source_queue.pop_front();
       source_index = 0;
@@ -640,6 +747,12 @@ module chest_tb;
         end else begin
           rx_index++;
           rx_count = rx_index;
+          if (first_word_watch && first_word_fall < 0) begin
+            first_word_rx_last = cycle;
+          end
+          if (rx_index == 511) begin
+            rx_last_release = rx_aim ? 32'h7FFF_FFFF : cycle + rx_last_hold;
+          end
           if (rx_index == 512) begin
             rx_pending = 1'b0;
             rx_done_cycle = cycle;
@@ -670,7 +783,8 @@ module chest_tb;
       fft_rx_valid <= 1'b0;
     end else if (rx_pending && fft_flush !== 1'b1 && fft_rx_valid && !rx_transfer) begin
       // hold the offered beat
-    end else if (rx_pending && fft_flush !== 1'b1 && rx_gap_left == 0 && (rx_mode != RX_RANDOM || chance(75))) begin
+    end else if (rx_pending && fft_flush !== 1'b1 && rx_gap_left == 0 && (rx_mode != RX_RANDOM || chance(75))
+                 && !(rx_index == 511 && rx_junk == 0 && cycle < rx_last_release)) begin
       fft_rx_valid <= 1'b1;
       if (rx_junk > 0) begin
         fft_rx_first <= 1'b0;
@@ -681,6 +795,8 @@ module chest_tb;
       end
       if (rx_mode == RX_STARVED && chance(30)) begin
         rx_gap_left = $urandom_range(40, 1);
+      end else if (rx_mode == RX_SPARSE) begin
+        rx_gap_left = rx_sparse_gap;
       end
     end else begin
       if (rx_gap_left > 0) begin
@@ -704,6 +820,9 @@ module chest_tb;
     if (wt_previous && eq_wt_valid !== 1'b1 && bb_low_count == 0 && bb_high_count > 2 && !(field_active && rx_count > 0)) begin
       report_error("eq_wt_valid fell with no reset and no new weights");
     end
+    if (first_word_watch && first_word_fall < 0 && wt_previous && eq_wt_valid !== 1'b1 && field_active) begin
+      first_word_fall = cycle;
+    end
     wt_previous = eq_wt_valid === 1'b1;
 
     // EQUALIZER RESPONSES
@@ -722,20 +841,55 @@ module chest_tb;
     end
     if (eq_rd_valid === 1'b1 && expected_valid) begin
       word = int'(history_addr[old]);
+      promised = history_wt[old] && history_wt[(old + 1) % 8];
       reads_checked++;
-      if (history_readback[old]) begin
+      if (history_readback[old] && readback_loose) begin
+        if (readback_written_case >= 0 && eq_rd_data === weight_vec[readback_written_case*512+word]) begin
+          readback_written_hits++;
+        end
+        if (readback_default_case >= 0 && eq_rd_data === weight_vec[readback_default_case*512+word]) begin
+          readback_default_hits++;
+        end
+      end else if (history_readback[old]) begin
         if (eq_rd_data !== weight_vec[readback_case*512+word]) begin
           report_error($sformatf("weight of bin %0d of %s: got %h, expected %h", word, case_name(readback_case),
                                  eq_rd_data, weight_vec[readback_case*512+word]));
         end else begin
           words_verified++;
         end
+      end else if (!weight_allowed(word, eq_rd_data)) begin
+        report_error($sformatf("read of bin %0d returned %h, which no field has written there", word, eq_rd_data));
+      end
+      if (history_readback[old]) begin
         readback_verified++;
         if (readback_verified == 514) begin
           readback_active = 1'b0;
+          if (readback_loose) begin
+            judge_loose_field();
+          end
         end
-      end else if (!weight_allowed(word, eq_rd_data)) begin
-        report_error($sformatf("read of bin %0d returned %h, which no field has written there", word, eq_rd_data));
+      end
+
+      // eq_wt_valid high in the request cycle and the next promises the last completed field's word.
+      if (promised && last_weights_case >= 0) begin
+        promised_reads++;
+        if (eq_rd_data !== weight_vec[last_weights_case*512+word]) begin
+          report_error($sformatf("read of bin %0d requested in cycle %0d with eq_wt_valid high returned %h, not the word of %s",
+                                 word, cycle - 3, eq_rd_data, case_name(last_weights_case)));
+        end
+      end
+
+      // FIRST WORD OF THE FIELD
+      if (first_word_watch && field_active && word == 1 && !history_readback[old]) begin
+        if (promised && last_weights_case >= 0 && eq_rd_data === weight_vec[last_weights_case*512+1]) begin
+          first_word_old_reads++;
+          first_word_last_old = cycle - 3;
+        end else if (eq_rd_data === weight_vec[field_case*512+1]) begin
+          first_word_new_reads++;
+          if (first_word_first_new < 0) begin
+            first_word_first_new = cycle - 3;
+          end
+        end
       end
     end
 
@@ -750,6 +904,9 @@ module chest_tb;
     history_readback[cycle % 8] = eq_rd_is_readback;
     history_quiet[cycle % 8] = bb_quiet;
     history_solid[cycle % 8] = bb_solid;
+    history_wt[cycle % 8] = eq_wt_valid === 1'b1;
+    first_word_dense = first_word_watch && field_active && rx_count > 0
+                       && (first_word_fall < 0 || cycle < first_word_fall + 200);
     next_req = 1'b0;
     next_readback = 1'b0;
     next_addr = 9'($urandom);
@@ -787,6 +944,19 @@ module chest_tb;
         EQ_DENSE: begin
           next_req = chance(30);
         end
+        // A request always follows a free cycle, so the cycle that writes the first word also reads it.
+        EQ_FIRST_WORD: begin
+          if (first_word_dense) begin
+            next_req = first_word_gap || !chance(40);
+            next_addr = 9'd1;
+            first_word_gap = !next_req;
+          end else if (eq_gap_left > 0) begin
+            eq_gap_left--;
+          end else begin
+            next_req = 1'b1;
+            eq_gap_left = $urandom_range(8, 1);
+          end
+        end
         default: begin
         end
       endcase
@@ -802,10 +972,12 @@ module chest_tb;
   end
 
   // CLK_CFG CHECKS
-  bit cfg_ack_previous = 1'b0;
-  int cfg_req_low_run = 0;
+  bit      cfg_ack_previous = 1'b0;
+  int      cfg_req_low_run = 0;
+  realtime cfg_edge_time = 0;
 
   always @(posedge clk_cfg) begin : cfg_checks
+    cfg_edge_time = $realtime;
     if (!rst_cfg_n) begin
       cfg_low_count++;
     end else begin
@@ -818,7 +990,9 @@ module chest_tb;
     if (cfg_started && $isunknown(cfg_ack)) begin
       report_error("unknown value on cfg_ack");
     end
-    if (cfg_started && cfg_ack === 1'b1 && !cfg_ack_previous && cfg_req_low_run >= 2) begin
+    // The port finishes a start for up to two edges after the reset pin falls, while the master has already let go.
+    if (cfg_started && cfg_ack === 1'b1 && !cfg_ack_previous && cfg_req_low_run >= 2
+        && !(cfg_low_count >= 1 && cfg_low_count <= 3)) begin
       report_error("cfg_ack rose with no request");
     end
     cfg_ack_previous = cfg_ack === 1'b1;
@@ -881,6 +1055,9 @@ module chest_tb;
     if (acked) begin
       repeat ($urandom_range(2, 0)) begin
         @(posedge clk_cfg);
+        if (!rst_cfg_n) begin
+          break;
+        end
         if (cfg_ack !== 1'b1) begin
           report_error("cfg_ack fell while cfg_req was still high");
         end else if (!write && cfg_rdata !== rdata) begin
@@ -969,6 +1146,14 @@ module chest_tb;
     check_register(8'hFF);
   endtask
 
+  function automatic void announce_start(input int c, input int written, input int fallback, input bit loose);
+    start_command_case = c;
+    start_command_written = written;
+    start_command_default = fallback;
+    start_command_loose = loose;
+    start_command_count++;
+  endfunction
+
   // The field is announced to the models before the start write, because the design may take it before the
   // acknowledge reaches the master.
   task automatic start_field(input int c, input bit write_config);
@@ -983,8 +1168,7 @@ module chest_tb;
                  || shadow_fft_shift != config_vec[c*3+2]) begin
       report_error({"bench: registers do not hold the configuration of ", case_name(c)});
     end
-    start_command_case = c;
-    start_command_count++;
+    announce_start(c, c, -1, 1'b0);
     cfg_access(1'b1, ADDR_CTRL, 32'h1, unused, acked);
     if (acked) begin
       starts_acked++;
@@ -1115,8 +1299,8 @@ module chest_tb;
 
   // RUN END
   task automatic finish_run();
-    $display("fields done %0d, aborted %0d, weight words verified %0d, reads checked %0d, through-bus beats %0d",
-             fields_done, fields_aborted, words_verified, reads_checked, thru_beats);
+    $display("fields done %0d, aborted %0d, weight words verified %0d, reads checked %0d (%0d with the old word promised), through-bus beats %0d",
+             fields_done, fields_aborted, words_verified, reads_checked, promised_reads, thru_beats);
     if (readback_active) begin
       report_error("weight readback not finished");
     end
@@ -1216,13 +1400,21 @@ module chest_tb;
     end
   endtask
 
-  bit withdrawn_done = 1'b0;
-  bit withdrawn_acked = 1'b0;
+  bit      withdrawn_presented = 1'b0;
+  bit      withdrawn_done = 1'b0;
+  bit      withdrawn_acked = 1'b0;
+  realtime withdrawn_time = 0;                // clk_cfg edge at which the write is presented
 
   task automatic write_start_raw();
     logic [31:0] unused;
     bit          acked;
-    cfg_access(1'b1, ADDR_CTRL, 32'h1, unused, acked);
+    withdrawn_presented = 1'b0;
+    withdrawn_done = 1'b0;
+    @(posedge clk_cfg);
+    withdrawn_time = $realtime;
+    withdrawn_presented = 1'b1;
+    cfg_present(1'b1, ADDR_CTRL, 32'h1);
+    cfg_complete(1'b1, 1'b1, unused, acked);
     withdrawn_acked = acked;
     withdrawn_done = 1'b1;
   endtask
@@ -1376,6 +1568,33 @@ module chest_tb;
     eq_mode = EQ_ISOLATED;
     start_field(ZERO_INPUT, 1'b1);
     wait_fields_done(2);
+
+    // FIRST WEIGHT WRITE UNDER A STARVED RETURN
+    // Bin 1 is read in most cycles from the first returned bin on, while the return gets one bin every
+    // 25 cycles, so reads meet the first weight write of the field on both sides.
+    rx_junk_max = 0;
+    rx_mode = RX_SPARSE;
+    eq_mode = EQ_FIRST_WORD;
+    first_word_watch = 1'b1;
+    start_field(MULTIPATH_A, 1'b1);
+    while (first_word_fall < 0 || cycle < first_word_fall + 200) begin
+      wait_bb(1);
+      if (fields_done > 2) begin
+        break;
+      end
+    end
+    rx_mode = RX_RANDOM;
+    wait_fields_done(3);
+    first_word_watch = 1'b0;
+    $display("first weight write: eq_wt_valid fell in cycle %0d, %0d cycles after the last return beat", first_word_fall,
+             first_word_fall - first_word_rx_last);
+    $display("bin 1 reads: %0d old words with eq_wt_valid high (last requested in cycle %0d), %0d new words (first requested in cycle %0d)",
+             first_word_old_reads, first_word_last_old, first_word_new_reads, first_word_first_new);
+    if (first_word_fall < 0) begin
+      report_error("eq_wt_valid did not fall at the first weight write");
+    end else if (first_word_first_new != first_word_fall - 1 || first_word_last_old < first_word_fall - 8) begin
+      report_error("the first weight write was not bracketed by reads of bin 1");
+    end
   endtask
 
   task automatic test_sram_stalls();
@@ -1404,11 +1623,295 @@ module chest_tb;
     // RANK-ONE RETURN WITH NO LOADING
     start_field(RANK_ONE, 1'b1);
     wait_fields_done(4);
+
+    // EXPONENT CLAMPED AT 0
+    start_field(SMALL_BINS, 1'b1);
+    wait_fields_done(5);
+  endtask
+
+  // CLK_CFG RESET AROUND A START
+  // A withdrawn start may still run, on the written values or on the defaults. Both cases below are written with
+  // 127, 256 and 3. These are noise_start_127's own values, while single_path has the defaults and zero noise
+  // taps, so only the loading separates its two sets of weights.
+  localparam logic [31:0] LOOSE_NOISE_START = 32'd127;
+  localparam logic [31:0] LOOSE_LOADING = 32'd256;
+  localparam logic [31:0] LOOSE_FFT_SHIFT = 32'd3;
+
+  int fields_started = 0;
+  int fresh_index = 0;
+  int cfg_reset_points = 0;
+  int starts_withdrawn = 0;
+
+  task automatic start_fresh();
+    int order [6] = '{MULTIPATH_A, MULTIPATH_B, MULTIPATH_C, FULL_SCALE, NOISE_START_0, TX1_SILENT};
+    start_field(order[fresh_index % 6], 1'b1);
+    fresh_index++;
+    fields_started++;
+  endtask
+
+  task automatic present_loose_start(input int c);
+    load_case(c);
+    write_register(ADDR_NOISE_START, LOOSE_NOISE_START);
+    write_register(ADDR_LOADING, LOOSE_LOADING);
+    write_register(ADDR_FFT_SHIFT, LOOSE_FFT_SHIFT);
+    if (c == SINGLE_PATH) begin
+      announce_start(c, -1, SINGLE_PATH, 1'b1);
+    end else begin
+      announce_start(c, c, -1, 1'b1);
+    end
+    withdrawn_presented = 1'b0;
+    withdrawn_done = 1'b0;
+    @(negedge clk_cfg);
+    fork
+      write_start_raw();
+    join_none
+  endtask
+
+  task automatic read_status(output logic [31:0] data);
+    bit acked;
+    cfg_access(1'b0, ADDR_STATUS, '0, data, acked);
+    if (!acked) begin
+      report_error("no acknowledge for a STATUS read");
+    end
+  endtask
+
+  // A withdrawn start that the engine did not take is removed from the capture source and the field models.
+  task automatic cancel_start(input int c);
+    int index;
+    @(negedge clk_bb);
+    if (pending_valid && pending_case == c) begin
+      pending_valid = 1'b0;
+    end else if (field_active && field_case == c && !dut_aligned) begin
+      field_active = 1'b0;
+    end else begin
+      report_error("bench: no field to cancel for a withdrawn start");
+    end
+    if (source_active && source_case == c && source_index == 0) begin
+      source_active = 1'b0;
+      cap_valid <= 1'b0;
+    end else begin
+      index = -1;
+      foreach (source_queue[i]) begin
+        if (source_queue[i] == c) begin
+          index = i;
+        end
+      end
+      if (index >= 0) begin
+        source_queue.delete(index);
+      end else begin
+        report_error("bench: withdrawn start not found in the capture source");
+      end
+    end
+  endtask
+
+  // Releases the reset, then asks STATUS whether the engine took the withdrawn start.
+  task automatic resolve_start(input int c, input int phases_before);
+    logic [31:0] status;
+    bit          taken;
+    string       acknowledgement;
+    repeat (6) @(posedge clk_cfg);
+    @(posedge clk_cfg);
+    rst_cfg_n <= 1'b1;
+    while (!withdrawn_done) begin
+      wait_bb(1);
+    end
+    repeat (6) @(posedge clk_cfg);
+    check_all_registers();
+    read_status(status);
+    taken = status[0] === 1'b1;
+    acknowledgement = "withdrawn";
+    if (withdrawn_acked) begin
+      acknowledgement = "acknowledged";
+    end
+    if (withdrawn_acked && !taken) begin
+      report_error("start acknowledged but no field running");
+    end
+    @(negedge clk_bb);
+    if (withdrawn_acked && start_command_written >= 0) begin
+      if (pending_valid && pending_case == c) begin
+        pending_loose = 1'b0;
+      end else if (field_active && field_case == c) begin
+        field_loose = 1'b0;
+      end
+    end
+    if (!taken) begin
+      cancel_start(c);
+      starts_withdrawn++;
+    end else begin
+      fields_started++;
+    end
+    wait_bb(200);
+    if (capture_phases != phases_before + int'(taken)) begin
+      report_error($sformatf("%0d capture phases after the clk_cfg reset, expected %0d", capture_phases - phases_before,
+                             int'(taken)));
+    end
+    cfg_reset_points++;
+    if (taken) begin
+      $display("cycle %0d: start of %s %s, field running", cycle, case_name(c), acknowledgement);
+    end else begin
+      $display("cycle %0d: start of %s %s, no field", cycle, case_name(c), acknowledgement);
+    end
+  endtask
+
+  // The pin falls this far after the clk_cfg edge that presents the start write to an idle engine.
+  task automatic reset_after_start(input int cfg_cycles, input int bb_cycles);
+    int      phases_before;
+    realtime present_time;
+    realtime fall;
+    phases_before = capture_phases;
+    present_loose_start(NOISE_START_127);
+    present_time = cfg_edge_time + CFG_PERIOD_NS;
+    fall = present_time + cfg_cycles * CFG_PERIOD_NS + (bb_cycles + 0.3) * bb_period;
+    if (fall < $realtime) begin
+      report_error("bench: clk_cfg reset offset already passed");
+    end else begin
+      #((fall - $realtime) * 1ns);
+    end
+    rst_cfg_n = 1'b0;
+    reset_shadows();
+    while (!withdrawn_presented) begin
+      wait_bb(1);
+    end
+    if (withdrawn_time != present_time) begin
+      report_error("bench: start write presented at another clk_cfg edge");
+    end
+    $display("cycle %0d: clk_cfg reset %0d clk_cfg and %0d clk_bb cycles after the start write", cycle, cfg_cycles,
+             bb_cycles);
+    resolve_start(NOISE_START_127, phases_before);
+  endtask
+
+  // A start held during a field is taken as the field ends. Bin 511 of the running field is released at a
+  // moment chosen so that the reset reaches the register port (the third clk_cfg edge after the pin falls)
+  // about offset clk_bb cycles from the edge at which the bench first sees eq_wt_valid high. The last field's
+  // delay from bin 511 to that edge is used as the prediction. While bin 511 is awaited fft_rx_ready is high
+  // in every second cycle, so the transfer cycle follows from its phase.
+  task automatic reset_at_take(input int c, input real offset);
+    int      phases_before;
+    int      done_before;
+    int      now_cycle;
+    int      best_hold;
+    int      transfer;
+    int      best_transfer;
+    int      edge_index;
+    bit      ready_now;
+    realtime now_time;
+    realtime target;
+    realtime edge_time;
+    realtime best_edge;
+    realtime best_error;
+    realtime fall;
+    real     achieved;
+    wait_bins(300);
+    phases_before = capture_phases;
+    done_before = fields_done;
+    present_loose_start(c);
+    rx_aim = 1'b1;
+    wait_bins(511);
+    wait_bb(40);
+    @(negedge clk_bb);
+    now_cycle = cycle;
+    now_time = bb_edge_time;
+    ready_now = fft_rx_ready === 1'b1;
+    best_hold = 0;
+    best_transfer = 0;
+    best_edge = 0;
+    best_error = 1.0e9;
+    for (int hold = 0; hold < 24; hold++) begin
+      transfer = now_cycle + hold + (ready_now == hold[0] ? 2 : 3);
+      target = now_time + (transfer - now_cycle + drain_cycles + offset) * bb_period;
+      edge_index = $rtoi((target - cfg_edge_time) / CFG_PERIOD_NS + 0.5);
+      edge_time = cfg_edge_time + edge_index * CFG_PERIOD_NS;
+      if ((edge_time - target) * (edge_time - target) < best_error) begin
+        best_error = (edge_time - target) * (edge_time - target);
+        best_hold = hold;
+        best_transfer = transfer;
+        best_edge = edge_time;
+      end
+    end
+    rx_last_release = now_cycle + 1 + best_hold;
+    rx_aim = 1'b0;
+    fall = best_edge - 2.5 * CFG_PERIOD_NS;
+    if (fall < $realtime) begin
+      report_error("bench: clk_cfg reset offset already passed");
+    end else begin
+      #((fall - $realtime) * 1ns);
+    end
+    rst_cfg_n = 1'b0;
+    reset_shadows();
+    while (fields_done == done_before) begin
+      wait_bb(1);
+    end
+    achieved = (best_edge - complete_time) / bb_period;
+    $display("cycle %0d: clk_cfg reset reaches the port %.2f clk_bb cycles from the first eq_wt_valid sample (aimed at %.1f, bin 511 in cycle %0d, predicted %0d)",
+             cycle, achieved, offset, rx_done_cycle, best_transfer);
+    if (achieved < offset - 0.5 || achieved > offset + 0.5) begin
+      report_error("bench: the clk_cfg reset missed its offset from the take");
+    end
+    resolve_start(c, phases_before);
+  endtask
+
+  task automatic test_cfg_reset_start();
+    eq_mode = EQ_IDLE;
+    tx_mode = TX_ALWAYS;
+    rx_mode = RX_STREAM;
+    source_rate = 100;
+    rx_last_hold = 40;
+
+    // IDLE ENGINE
+    // Offsets run from before the request crosses to the acknowledge edge.
+    reset_after_start(-1, 4);
+    start_fresh();
+    wait_fields_done(fields_started);
+    reset_after_start(0, 2);
+    start_fresh();
+    wait_fields_done(fields_started);
+    reset_after_start(2, 3);
+    start_fresh();
+
+    // START HELD UNTIL THE FIELD ENDS
+    reset_at_take(NOISE_START_127, -1.5);
+    start_fresh();
+    reset_at_take(SINGLE_PATH, -0.5);
+    start_fresh();
+    reset_at_take(SINGLE_PATH, 0.5);
+    start_fresh();
+    reset_at_take(NOISE_START_127, 1.5);
+    start_fresh();
+
+    // RECOVERY BY A CLK_BB RESET
+    // A field taken in the window is aborted, then new values and a start give a clean field.
+    reset_at_take(SINGLE_PATH, 0.5);
+    if (field_active && field_loose) begin
+      fields_started--;
+    end
+    while (readback_active) begin
+      wait_bb(1);
+    end
+    pulse_bb_reset(16);
+    wait_bb(40);
+    check_status(0, 0, 0);
+    start_fresh();
+    wait_fields_done(fields_started);
+
+    wait_bb(60);
+    check_status(0, 1, 0);
+    if (capture_phases != fields_done + fields_aborted || frames_sent != fields_done) begin
+      report_error($sformatf("%0d capture phases and %0d tap frames for %0d fields and %0d aborted", capture_phases,
+                             frames_sent, fields_done, fields_aborted));
+    end
+    $display("clk_cfg resets %0d: starts withdrawn %0d, loose fields on written values %0d, on defaults %0d, undecided %0d",
+             cfg_reset_points, starts_withdrawn, loose_written, loose_default, loose_undecided);
   endtask
 
   // WATCHDOG
   initial begin
-    #(120us);
+    string name;
+    int    limit_us;
+    limit_us = 120;
+    if ($value$plusargs("test=%s", name) && name == "cfg_reset_start") begin
+      limit_us = 240;
+    end
+    #(limit_us * 1us);
     report_error("watchdog expired");
     $display("BENCH FAIL: watchdog");
     $finish;
@@ -1440,6 +1943,7 @@ module chest_tb;
       "backpressure":   test_backpressure();
       "sram_stalls":    test_sram_stalls();
       "limits":         test_limits();
+      "cfg_reset_start": test_cfg_reset_start();
       default:          report_error({"unknown test ", test_name});
     endcase
     wait_bb(20);
