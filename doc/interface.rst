@@ -548,8 +548,9 @@ changes. Each count can be one edge later, depending on how the synchronizer res
 * A field taken in that window can run with a configuration that was not written. The reset
   returns ``NOISE_START``, ``LOADING`` and ``FFT_SHIFT`` to their defaults while the ``clk_bb``
   domain may be sampling them, so the field gets the written values, the defaults, or a mix of
-  written and default bits where the reset meets the sampling edge. Its taps and weights are then
-  not those of the written configuration, and ``eq_wt_valid`` still rises at its end.
+  written and default bits where the reset meets the sampling edge. Its taps do not depend on the
+  configuration, but its weights are then not those of the written configuration, and
+  ``eq_wt_valid`` still rises at its end.
 * A running field finishes with the configuration it started with.
 * The master is expected to drop ``cfg_req`` in the same reset. A request still held after the reset
   is served as a new access.
