@@ -154,5 +154,43 @@ check's own set of 16,470 clock pins, clock-gate inputs among them, and is not t
 the specification's 80 ps limit bounds, which ``make flow-clock-check`` measures over the register
 and SRAM clock pins.
 
-Not done: no trial of either fix was run, so their effect at the tree and after routing is not
-known. The FF corner was not read pin by pin.
+Trial of a smaller cluster diameter
+===================================
+
+To see how far the tree builder alone can take the far pins, route-09's placed database was run
+through the tree and global routing once more with ``-sink_clustering_max_diameter 30`` added to
+``CTS_ARGS`` and the flow otherwise unchanged (flow variant ``skewtrial``, four threads)::
+
+    make flow-cts FLOW_VARIANT=skewtrial FLOW_ARGS='NUM_CORES=4 CTS_ARGS="-sink_clustering_enable
+        -repair_clock_nets -balance_levels -sink_clustering_max_diameter 30"'
+    make flow-global-route FLOW_VARIANT=skewtrial FLOW_ARGS='NUM_CORES=4'
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-08's flow
+     - trial
+   * - far-pin buffers after the tree
+     - 18 (44 pins)
+     - 14 (39 pins)
+   * - after the tree: setup at SS, hold at FF (flow's estimate)
+     - -6.2 ps, +8.7 ps
+     - +5.2 ps, +9.5 ps
+   * - after the tree: skew, SRAM pins' spread (clock check, placement estimate)
+     - 82.5 ps, 44.3 ps
+     - 80.3 ps, 18.4 ps
+   * - global route: setup at SS, hold at FF (flow's estimate)
+     - +3.4 ps, -18.2 ps (7 endpoints)
+     - +4.4 ps, +6.9 ps
+   * - global route: skew, SRAM pins' spread (clock check, global-route estimate)
+     - 96.7 ps, 40.0 ps
+     - 94.2 ps, 26.5 ps
+
+The smaller clusters did not remove the far pins. The check counts from the leaf driver, which the
+builder does not place at its cluster's centre, so 14 buffers were still added, on other nets. The
+SRAM feeds came out closer together on the estimates, and no SRAM was left on the mid-level of
+``clk_bb_regs``. Both estimates read the registers' own spread at about 80 ps, against 57.5 ps
+once extracted, so they cannot show the routed skew. The trial was not routed in detail, and no
+trial of choosing the SRAM feeds after global routing was run. The FF corner was not read pin by
+pin.
