@@ -136,8 +136,9 @@ far-buffered pins, span 57.5 ps.
 
 The fix belongs in the clock-tree stage:
 
-* give the tree builder a cluster diameter that leaves no clock pin over 30 um from its leaf, so
-  that the far-pin buffers are no longer needed and every leaf is balanced,
+* build the leaves so that no clock pin lies over 30 um from its leaf driver, so that the far-pin
+  buffers are no longer needed and every leaf is balanced (a smaller cluster diameter alone did
+  not do it, see the trial below),
 * choose each SRAM's feed again after global routing, on the global-route parasitics, and move
   ``u_tap_ram_p1`` and ``u_cap_ram_p0_r1`` off the mid-level of ``clk_bb_regs``.
 
