@@ -161,3 +161,14 @@ those of route-03 and route-04.
      - clean
      - 228.1 x 144.2 (32,878.6 um2, goal at most 32,900)
      - ``signoff-02-outline-goal.rst``
+   * - skewtrial
+     - RTL 678e01f, flow of 9a8f093 with ``-sink_clustering_max_diameter 30`` added on the command
+       line; route-09's placed database
+     - global route
+     - +4.4 (SS, flow's estimate)
+     - 0
+     - +6.9 (FF, flow's estimate)
+     - 0
+     - not routed in detail
+     - as place-03; 14 far-pin buffers; skew 94.2 ps on the global-route estimate (route-08's flow: 96.7 ps)
+     - ``route-08-skew.rst``
