@@ -84,7 +84,13 @@ if {$wired} {
     chest_set_via_resistance $platform
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
-    puts "parasitics: extracted from the routed wires"
+    # The extraction stays in the database until it is written out and
+    # read back, and without it the timer sees no wire at all.
+    set spef [file join [file dirname [file normalize $database]] check_clock_[string tolower $tag].spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+    puts "parasitics: extracted from the routed wires and read back"
 } elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
     puts "parasitics: estimated from the global routes in the database"
