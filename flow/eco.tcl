@@ -1,9 +1,9 @@
 # ECO ON THE ROUTED BLOCK
 # Reads the router's database (5_2_drt.odb), extracts it as the final
-# report and sign-off do, mends setup at the slow corner and hold at the
-# fast corner by threshold swaps, and writes the swaps to 5_2_eco_swaps.txt,
-# which flow/eco_apply.tcl applies to give 5_2_route.odb, from which the
-# flow fills and finishes. What needs new wires is reported, not mended:
+# report and sign-off do, narrows clk_bb skew and mends setup at the slow
+# corner and hold at the fast corner by threshold swaps, and writes the
+# swaps to 5_2_eco_swaps.txt, which flow/eco_apply.tcl applies to give
+# 5_2_route.odb, from which the flow fills and finishes. What needs new wires is reported, not mended:
 # scan ports that meet logic with no buffer between, and clock pins over
 # the slew bound. Every finding comes from the extracted design, not from
 # a list of names. With CHEST_ECO_DRY=1 it reports the findings and stops.
@@ -226,6 +226,114 @@ for {set round 0} {$round < 3 && [llength $slew_pins]} {incr round} {
     set slew_pins [slow_input_pins $block $slew_bound]
 }
 
+# Skew: the specification allows 80 ps of clk_bb skew over the register
+# and SRAM clock pins. The far-pin buffers that the tree hook adds after
+# the tree are not balanced by the tree builder, and on route-08 two pins
+# behind them set 91.8 ps at the slow corner. The clock cells ahead of the latest pin go
+# one flavour faster, or those ahead of the earliest pin one flavour
+# slower, whichever narrows the spread most, until it is within
+# skew_target. A swap is kept only if setup at the slow corner stays at
+# its margin and the clock pins it drives stay under the clock slew bound.
+set skew_target 76.0
+
+proc clock_sinks {} {
+    set sinks {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set vertex [lindex [$pin vertices] 0]
+        set edge [::clock_arrival::active_edge $vertex]
+        if {$edge eq ""} continue
+        if {![dict exists [::clock_arrival::at_vertex $vertex $edge] clk_bb]} continue
+        lappend sinks [list $vertex $edge [get_full_name $pin]]
+    }
+    return $sinks
+}
+
+proc slow_spread {} {
+    sta::worst_slack_cmd max
+    set earliest ""
+    set latest ""
+    foreach sink $::skew_sinks {
+        lassign $sink vertex edge name
+        set time [sta::time_sta_ui [dict get [dict get [::clock_arrival::at_vertex $vertex $edge] clk_bb] slow]]
+        if {$earliest eq "" || $time < [lindex $earliest 0]} { set earliest [list $time $name] }
+        if {$latest eq "" || $time > [lindex $latest 0]} { set latest [list $time $name] }
+    }
+    return [list $earliest $latest]
+}
+
+# The clock cells from a clock pin back to the port, nearest first
+proc clock_cells {name} {
+    set cells {}
+    set pin [get_pins $name]
+    for {set level 0} {$level < 24} {incr level} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {![llength $driver]} break
+        set inst [sta::sta_to_db_inst [[lindex $driver 0] instance]]
+        lappend cells $inst
+        set pin [get_pins -quiet -of_objects [get_cells -of_objects [lindex $driver 0]] \
+            -filter "direction==input && (lib_pin_name==A || lib_pin_name==CLK)"]
+        if {![llength $pin]} break
+    }
+    return $cells
+}
+
+proc driven_clock_slew {inst} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach sink [[$iterm getNet] getITerms] {
+            if {![$sink isInputSignal]} continue
+            set pin [sta::find_pin "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+            if {$pin eq "NULL" || $pin eq ""} continue
+            set vertex [lindex [$pin vertices] 0]
+            foreach rf {rise fall} {
+                set value [sta::time_sta_ui [$vertex slew $rf max]]
+                if {$value > $worst} { set worst $value }
+            }
+        }
+    }
+    return $worst
+}
+
+set skew_sinks [clock_sinks]
+lassign [slow_spread] earliest latest
+utl::info FLW 984 [format "skew before: %.1f ps at the slow corner, %.1f ps at %s to %.1f ps at %s, %d clock pins" \
+    [expr {[lindex $latest 0] - [lindex $earliest 0]}] [lindex $earliest 0] [lindex $earliest 1] \
+    [lindex $latest 0] [lindex $latest 1] [llength $skew_sinks]]
+for {set round 0} {$round < 60} {incr round} {
+    lassign [slow_spread] earliest latest
+    set before [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+    if {$before <= $skew_target} break
+    set setup_floor [expr {min([end_slack [worst_end max slow]], $setup_margin)}]
+    set candidates {}
+    foreach inst [clock_cells [lindex $latest 1]] { lappend candidates [list $inst 1] }
+    foreach inst [clock_cells [lindex $earliest 1]] { lappend candidates [list $inst -1] }
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate inst step
+        set next [flavour_master [$inst getMaster] $step]
+        if {$next eq ""} continue
+        set old [$inst getMaster]
+        $inst swapMaster $next
+        lassign [slow_spread] low high
+        set gain [expr {$before - ([lindex $high 0] - [lindex $low 0])}]
+        set ok [expr {$gain > 0.0 && ($best eq "" || $gain > [lindex $best 2])}]
+        if {$ok} {
+            set ok [expr {[end_slack [worst_end max slow]] >= $setup_floor
+                && [driven_clock_slew $inst] <= $clock_slew_bound}]
+        }
+        $inst swapMaster $old
+        if {$ok} { set best [list $inst $next $gain] }
+    }
+    if {$best eq ""} {
+        utl::warn FLW 985 [format "skew: no threshold swap narrows %.1f ps" $before]
+        break
+    }
+    swap [lindex $best 0] [lindex $best 1] [format "skew %.1f ps" $before]
+}
+lassign [slow_spread] earliest latest
+utl::info FLW 986 [format "skew after: %.1f ps at the slow corner" [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
+
 # Setup: on the worst path at the slow corner, the data cell whose swap to
 # the next faster flavour gains most is swapped, until the margin is met.
 for {set round 0} {$round < 200} {incr round} {
@@ -278,14 +386,16 @@ for {set round 0} {$round < 200} {incr round} {
         lappend candidates [list $inst -1]
     }
     foreach inst [capture_cells $end] {
-        lappend candidates [list $inst 1]
+        lappend candidates [list $inst 1 clock]
     }
     # The capturing register's own hold time changes with its flavour.
     set register [sta::sta_to_db_inst [[$end pin] instance]]
     lappend candidates [list $register 1] [list $register -1]
     set best ""
+    lassign [slow_spread] low high
+    set spread_bound [expr {max($skew_target, [lindex $high 0] - [lindex $low 0])}]
     foreach candidate $candidates {
-        lassign $candidate inst step
+        lassign $candidate inst step kind
         if {$step < 0 && $inst in $slew_drivers} continue
         set next [flavour_master [$inst getMaster] $step]
         if {$next eq ""} continue
@@ -293,8 +403,13 @@ for {set round 0} {$round < 200} {incr round} {
         $inst swapMaster $next
         set gain [expr {[end_slack [worst_end min fast]] - $before}]
         set setup [end_slack [worst_end max slow]]
+        set spread 0.0
+        if {$kind eq "clock"} {
+            lassign [slow_spread] low high
+            set spread [expr {[lindex $high 0] - [lindex $low 0]}]
+        }
         $inst swapMaster $old
-        if {$setup < $setup_margin} continue
+        if {$setup < $setup_margin || $spread > $spread_bound} continue
         if {$best eq "" || $gain > [lindex $best 2]} { set best [list $inst $next $gain] }
     }
     if {$best eq "" || [lindex $best 2] <= 0.0} {
@@ -407,6 +522,10 @@ close $file
 
 # AFTER
 chest_timing_summary eco_after
+lassign [slow_spread] earliest latest
+utl::info FLW 987 [format "skew at the end: %.1f ps at the slow corner, %.1f ps at %s to %.1f ps at %s" \
+    [expr {[lindex $latest 0] - [lindex $earliest 0]}] [lindex $earliest 0] [lindex $earliest 1] \
+    [lindex $latest 0] [lindex $latest 1]]
 set slow_pins [slow_clock_pins $block $clock_slew_bound]
 set slew_pins [slow_input_pins $block $slew_bound]
 utl::info FLW 963 "after: [llength [unbuffered_scan_ports $block]] scan ports without a buffer, [llength $slow_pins] clock pins over $clock_slew_bound ps at the slow corner, [llength $slew_pins] input pins over $slew_bound ps"
