@@ -1,159 +1,104 @@
-=============================
-Skew of clk_bb on route-08
-=============================
+=======================================
+Skew of clk_bb on route-08 (corrected)
+=======================================
 
-The ``clk_bb`` skew was 63.0 ps at SS after the tree of cts-02, 69.7 ps at route-04 and 76.3 ps
-from route-05 on, against the specification's 80 ps. We read which pins set it on route-09's final
-database, whose DEF and netlist equal route-08's, with the clock check's own extraction and Liberty
-(``scripts/check_clock.tcl`` at SS, with ``CHEST_CLOCK_DUMP`` set to list every measured pin with
-the clock cells ahead of it). The same check ran on the database after the tree (``4_cts``,
-placement parasitics with the clock on M5) and after global routing (``5_1_grt``, global-route
-parasitics), so each pin can be followed through the stages.
+The records gave ``clk_bb`` skew as 63.0 ps at SS after the tree of cts-02 (placement parasitics),
+69.7 ps at route-04 and 76.3 ps from route-05 on, against the specification's 80 ps. We read which
+pins set it on route-09's final database, whose DEF and netlist equal route-08's, with
+``scripts/check_clock.tcl`` at SS and ``CHEST_CLOCK_DUMP`` set to list every measured pin with the
+clock cells ahead of it, and with the same check on the databases after the tree (``4_cts``) and
+after global routing (``5_1_grt``).
 
-Extremes on the extracted database
-==================================
+The clock check was wrong on routed databases
+=============================================
 
-::
+Its sign-off figures at the port registers did not agree with the check's: sign-off gave
+``u_thru/thru_out_valid`` a clock arrival of 387.6 ps at SS, the check 297.9 ps. The check ran
+``extract_parasitics`` and timed at once, but the extraction stays in the database until it is
+written out and read back, so the timer saw no wire at all on the routed block. The estimates of
+the earlier stages were not affected, since ``estimate_parasitics`` annotates the timer directly.
+With the extraction written and read back as SPEF (commit 526d6ed), the check gives exactly
+sign-off's clock arrivals::
 
-    latency: 222.0 ps at u_front/u_cap_ram_p1_r1/u_macro/clk to 298.3 ps at
-             u_front/g_pol[1].u_accum/addend_valid$_SDFFE_PP0P_/CLK, over 16385 pins
-    latency of the registers alone: 226.4 to 298.3 ps
-    latency of the SRAM clock pins alone: 222.0 to 293.6 ps
-    skew: 76.3 ps (limit 80 ps)
+    latency: 307.5 ps at u_front/u_send/g_entry[1].u_entry/g_slice[1].slice_q[24]$_DFF_P_/CLK
+             to 399.3 ps at u_lane[1].u_weight_lane/u_cov/u_ctrl/g_slice[1].slice_q[0]$_DFF_P_/CLK
+    latency of the SRAM clock pins alone: 320.8 to 368.6 ps
+    skew: 91.8 ps (limit 80 ps)
+    FAIL: clk_bb skew 91.8 ps over 80 ps
+    (FF: 186.6 to 249.3 ps, skew 62.7 ps)
 
-The latest pins are seven registers on the ungated register branch ``clk_bb_regs``, each behind a
-far-pin buffer (``clkfar_buf_5`` to ``clkfar_buf_10``, BUFx6f)::
+So every routed skew figure from route-04 on was read without wires, and route-05 to route-09 missed
+the specification's 80 ps at SS by 11.8 ps. Sign-off's ``clocks`` check records the same 91.8 ps as
+its ``clock_skew_ns`` figure, with no bound, and judges only the port registers' skew against the
+port budgets, which passed.
 
-    298.31 u_front/g_pol[1].u_accum/addend_valid   clkfar_buf_7 298.3  clkbuf_leaf_9_clk_bb_regs 282.0
-    298.31 u_lane[0].u_weight_lane/u_recip/row0_nb[5]  clkfar_buf_8 298.3  clkbuf_leaf_16_clk_bb_regs 282.0
-    298.18 u_lane[0].u_weight_lane/u_scale/scale[2]    clkfar_buf_6 298.2  clkbuf_leaf_11_clk_bb_regs 281.7
-    298.08 fft_flush                                   clkfar_buf_5 298.1  clkbuf_leaf_13_clk_bb_regs 281.9
-    297.93 u_thru/thru_out_valid                       clkfar_buf_10 297.9 clkbuf_leaf_0_clk_bb_regs 281.4
-    297.14 u_front/g_pol[0].u_read/select_r1           clkfar_buf_9 297.1  clkbuf_leaf_29_clk_bb_regs 280.9
+What sets the skew
+==================
 
-The other 312 registers on that branch arrive at 280.8 to 282.0 ps, and each far-pin buffer adds
-15.8 to 19.5 ps behind its leaf. The post-tree hook (``flow/clock_far_sinks.tcl``, added for
-route-05) places these buffers after the tree builder has balanced its leaves, so the tree never
-sees their delay. Of the 44 pins behind such buffers, the seven on ``clk_bb_regs`` are late
-because that branch's leaves are already the latest in the block.
+The two latest pins are the ``u_lane[1].u_weight_lane/u_cov/u_ctrl/g_slice[1]`` registers
+``slice_q[0]`` and ``slice_q[1]``, each behind a far-pin buffer of its own::
 
-The earliest pins are SRAM clock pins. The post-tree hook hangs each SRAM's clock pins on a buffer
-of its own and feeds it from the tree net whose estimated arrival comes nearest the registers'
-mean. On the extracted database the ten pins spread over 71.6 ps:
+    399.31 .../g_slice[1].slice_q[0]  clkfar_buf_1 399.3  clkbuf_1_0__f_...gated_clk 367.4
+           clkbuf_0_...gated_clk 336.3  u_icg (ICGx1 R) 298.7  clkbuf_leaf_87_clk_bb 256.5
+    397.32 .../g_slice[1].slice_q[1]  clkfar_buf_0 397.3  ...
 
-.. list-table::
-   :header-rows: 1
-
-   * - SRAM clock pin
-     - fed from
-     - after the tree
-     - global route
-     - extracted
-   * - ``u_cap_ram_p1_r1/clk``
-     - a delay buffer of the ``g_pol[1]`` correlator branch
-     - -12.8
-     - -18.4
-     - -45.8
-   * - ``u_wt_ram_odd/clk``
-     - a delay buffer of a smoother gate branch
-     - -14.7
-     - -20.5
-     - -44.8
-   * - ``u_cap_ram_p0_r0/clk``
-     - ``clkbuf_leaf_19_clk_bb``
-     - -24.0
-     - -28.2
-     - -43.9
-   * - ``u_cap_ram_p1_r0/clk``
-     - ``clkbuf_leaf_0_clk_bb``
-     - -14.0
-     - -18.6
-     - -41.9
-   * - ``u_wt_ram_even/clk``
-     - ``clkbuf_leaf_96_clk_bb``
-     - -1.1
-     - -0.4
-     - -40.0
-   * - ``u_tap_ram_p0/rclk``, ``wclk``
-     - a delay buffer of a smoother gate branch
-     - -15.0
-     - -21.2
-     - -37.5
-   * - ``u_cap_ram_p0_r1/clk``
-     - ``clkbuf_2_0__f_clk_bb_regs``
-     - +20.1
-     - +11.7
-     - +18.6
-   * - ``u_tap_ram_p1/rclk``, ``wclk``
-     - ``clkbuf_2_1__f_clk_bb_regs``
-     - +20.2
-     - +11.1
-     - +25.9
-
-Arrivals are in ps at SS, relative to the mean of the registers' arrivals at the same stage
-(369.3, 390.4 and 267.7 ps). Eight of the ten pins moved 20 to 39 ps earlier against the registers
-from the estimates to the extraction. The feed was chosen on the placement estimate, which rates
-the long SRAM feeds slower than the routed clock wires turn out to be.
-
-Skew by stage
-=============
+The post-tree hook (``flow/clock_far_sinks.tcl``, added for route-05) gives clock pins over 30 um
+from their leaf driver a BUFx6f of their own after the tree is built, so the tree never balances
+their delay. Behind their leaf at 367.4 ps these two buffers add 30 and 32 ps. The 44 far-buffered
+pins get 21.8 to 35.3 ps each; without them the spread is 78.1 ps (307.5 to 385.6 ps). The earliest
+pins are the ``u_send/g_entry[1]`` slice registers at 307.5 ps, behind ``clkbuf_leaf_31_clk_bb``.
+The SRAM clock pins lie inside the registers' span and set neither end.
 
 .. list-table::
    :header-rows: 1
 
    * - stage and parasitics
      - skew, every pin
-     - skew without the 44 far-buffered pins
-     - registers without those pins
-     - SRAM clock pins
+     - without the 44 far-buffered pins
+     - ``u_cov/u_ctrl`` ``slice_q[0]``
+     - ``u_send`` ``slice_q[24]``
    * - after the tree (placement, clock on M5)
      - 82.5
      - 80.4
-     - 324.6 to 404.9
-     - 345.3 to 389.6
+     - 399.7
+     - 324.6
    * - global route
      - 96.7
      - 88.2
-     - 343.1 to 431.3
-     - 362.1 to 402.1
+     - 439.9
+     - 343.1
    * - routed, extracted
-     - 76.3
-     - 71.6
-     - 226.4 to 283.9
-     - 222.0 to 293.6
+     - 91.8
+     - 78.1
+     - 399.3
+     - 307.5
 
-Figures in ps at SS. Only the extracted row is judged. The estimates are 100 to 130 ps above it in
-latency, and the two estimated rows read over 80 ps.
+Figures in ps at SS. The same two pins set both ends at every stage. The check fails after the tree
+and after global routing as well. Those stages are not judged against the limit in the flow, so
+nothing stopped there.
 
-Cause and outcome
-=================
+Fix in the ECO
+==============
 
-Two steps of the post-tree hook set the skew. The SRAM feeds, picked on placement estimates, set
-the earliest arrival (222.0 ps) and, without the far-pin buffers, the latest too (293.6 ps at
-``u_tap_ram_p1``), which gives 71.6 ps. The far-pin buffers, placed after the tree, add 4.7 ps on
-top through the seven pins on the late ungated branch. The registers alone, without the
-far-buffered pins, span 57.5 ps.
+The ECO on the routed block now narrows the skew before it mends setup and hold (run route-11). The
+clock cells ahead of the latest pin go one flavour faster, or those ahead of the earliest pin one
+flavour slower, whichever narrows the spread most, while setup at SS keeps its margin and the
+clock pins stay under the clock slew bound, until the spread is within 76 ps. Threshold swaps need
+no new wire. On route-09's routed database it took two swaps::
 
-The fix belongs in the clock-tree stage:
+    [INFO FLW-0984] skew before: 91.8 ps at the slow corner, 307.5 ps at u_front/u_send/g_entry[1]...
+    u_lane[1].u_weight_lane/u_cov/u_ctrl/g_slice[1].u_gate/u_icg: ICGx1_ASAP7_75t_R to ICGx1_ASAP7_75t_L (skew 91.8 ps)
+    clkbuf_leaf_31_clk_bb: BUFx24_ASAP7_75t_L to BUFx24_ASAP7_75t_R (skew 80.1 ps)
+    [INFO FLW-0986] skew after: 70.7 ps at the slow corner
+    [INFO FLW-0987] skew at the end: 70.7 ps at the slow corner, 316.9 ps at u_front/u_send/g_entry[1]...
+                    to 387.6 ps at u_lane[1].u_weight_lane/u_cov/u_ctrl/g_slice[1].slice_q[0]
 
-* build the leaves so that no clock pin lies over 30 um from its leaf driver, so that the far-pin
-  buffers are no longer needed and every leaf is balanced (a smaller cluster diameter alone did
-  not do it, see the trial below),
-* choose each SRAM's feed again after global routing, on the global-route parasitics, and move
-  ``u_tap_ram_p1`` and ``u_cap_ram_p0_r1`` off the mid-level of ``clk_bb_regs``.
+The hold swaps that follow keep the spread within that bound. The figures after routing and
+sign-off are in the route-11 record.
 
-Both change the tree for every one of the 16,385 pins, so setup, hold and slew would be closed
-again from the tree on, and the released views with them. They are not put into the flow for
-release 1.0. The margin stands there because the skew is within the specification's 80 ps at SS
-(47.9 ps at FF), and setup (+10.1 ps) and hold (+4.7 ps) are signed off on this tree with these
-arrivals in every path. The fix is the expected content of the next change of the flow, and the
-3.7 ps margin stays listed among the open points until then.
-
-Sign-off's ``clocks`` check, which judges the port registers' skew against the port budgets and
-passed, also records a figure ``clock_skew_ns`` of 0.0918 ns with no bound. It is taken over the
-check's own set of 16,470 clock pins, clock-gate inputs among them, and is not the quantity that
-the specification's 80 ps limit bounds, which ``make flow-clock-check`` measures over the register
-and SRAM clock pins.
+The cause stays in the tree stage: the far-pin buffers should be balanced by the tree builder, or
+the leaves built so that no pin lies over 30 um from its driver. That changes the tree for every
+pin, so it needs the whole flow and new views, and is left to a later change of the flow.
 
 Trial of a smaller cluster diameter
 ===================================
@@ -189,9 +134,6 @@ through the tree and global routing once more with ``-sink_clustering_max_diamet
      - 94.2 ps, 26.5 ps
 
 The smaller clusters did not remove the far pins. The check counts from the leaf driver, which the
-builder does not place at its cluster's centre, so 14 buffers were still added, on other nets. The
-SRAM feeds came out closer together on the estimates, and no SRAM was left on the mid-level of
-``clk_bb_regs``. Both estimates read the registers' own spread at about 80 ps, against 57.5 ps
-once extracted, so they cannot show the routed skew. The trial was not routed in detail, and no
-trial of choosing the SRAM feeds after global routing was run. The FF corner was not read pin by
-pin.
+builder does not place at its cluster's centre, so 14 buffers were still added, on other nets, and
+the estimated skew stayed over 80 ps at both stages. The trial was not routed in detail. The FF
+corner was not read pin by pin.

@@ -6,7 +6,9 @@ Runs at SS in ``func`` mode, 889 ps, 27 ps setup uncertainty, 5% derates. The pl
 ideal clocks and placement parasitics, so their hold figure (at SS, no repair) is only indicative.
 Route-01 is a trial on an uncommitted working copy (see its record). Route-02 is the first routed
 block, and its figures are sign-off's (run signoff-01, extracted parasitics, hold at FF), as are
-those of route-03 and route-04.
+those of route-03 and route-04. The routed skew figures up to route-09 were read by a clock check
+that saw no wire parasitics (see ``route-08-skew.rst``). On the same parasitics as sign-off,
+route-05 to route-09 had 91.8 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +174,24 @@ those of route-03 and route-04.
      - not routed in detail
      - as place-03; 14 far-pin buffers; skew 94.2 ps on the global-route estimate (route-08's flow: 96.7 ps)
      - ``route-08-skew.rst``
+   * - route-10
+     - RTL 678e01f, flow 9a8f093; ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+     - stopped in detailed routing, once the corrected clock check read 91.8 ps of skew on the same
+       database (route-09's)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - as route-09
+     - ``route-08-skew.rst``
+   * - route-11
+     - RTL 678e01f, flow c19a7c2 (skew step in the ECO); route-09's routed database
+     - GDS, whole sign-off run with ``--record`` (SIGNOFF PASS, record written), own checks pass
+     - +10.1 (SS)
+     - 0
+     - +5.9 (FF)
+     - 0
+     - clean
+     - as route-05; skew 70.7 ps at SS and 55.2 ps at FF (corrected check; 91.8 and 62.7 before)
+     - ``route-11-skew-eco.rst``
