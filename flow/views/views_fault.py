@@ -10,7 +10,7 @@ fault.mkdir(parents=True, exist_ok=True)
 for old in fault.iterdir():
     if old.is_symlink() or old.is_file():
         old.unlink()
-for name in ["chest.gds", "chest.lef", "chest.v", "chest_pg.v", "chest.spef", "chest.sdc",
+for name in ["chest.gds", "chest.lef", "chest.v", "chest_pg.v", "chest.spef", "chest.sdc", "chest_shift.sdc",
              "chest_ss.lib", "chest_ff.lib", "chest_ss_min.lib"]:
     (fault / name).symlink_to((views / name).resolve())
 late = (views / "chest_ff.lib").read_text()
