@@ -2,9 +2,60 @@
 Nosean-CHEST integration notes
 ==============================
 
-Nosean-CHEST is delivered as one flat hard macro, ``chest``, with its pins on M4 (east and west) and
-M5 (north and south) and its supply on M9 straps. These notes list what the chip around it must
-provide. Port timing and protocols are specified in *Nosean-CHEST interface*.
+Nosean-CHEST is delivered as one flat hard macro, ``chest``, 228.067 x 144.162 um, with its pins on
+M4 (east and west) and M5 (north and south) and its supply on M9 straps. These notes list what the
+chip around it must provide, and the views it is timed and placed with. Port timing and protocols
+are specified in *Nosean-CHEST interface*. Figures name the run that measured them. Release 1.0 is
+signed off on the database of its release run, route-11.
+
+
+Pins
+====
+
+The pins are on the block's edges as the abstract ``views/chest.lef`` gives them, each 0.024 um wide
+on its track. Positions run from the south-west corner, along the edge (x on the north and south
+edges, y on the east and west edges).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge, layer
+     - from, to (um)
+   * - ``cap_valid``, ``cap_first``, ``cap_data[63:0]``, ``cap_ready``
+     - west, M4
+     - 47.5 to 96.4
+   * - ``eq_rd_req``, ``eq_rd_addr[8:0]``, ``eq_rd_valid``, ``eq_wt_valid``, ``eq_rd_data[127:0]``
+     - east, M4
+     - 3.3 to 140.6
+   * - ``fft_tx_valid``, ``fft_tx_first``, ``fft_tx_data[127:0]``, ``fft_tx_ready``
+     - north, M5
+     - 64.4 to 90.2
+   * - ``thru_out_data[255:0]``, ``thru_out_valid``
+     - north, M5
+     - 101.7 to 126.3
+   * - ``fft_rx_valid``, ``fft_rx_first``, ``fft_rx_data[127:0]``, ``fft_rx_ready``, ``fft_flush``
+     - north, M5
+     - 130.5 to 156.3
+   * - ``clk_cfg``, ``rst_cfg_n``, ``cfg_req``, ``cfg_we``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``,
+       ``cfg_ack``, ``cfg_rdata[31:0]``
+     - south, M5
+     - 57.9 to 95.4
+   * - ``clk_bb``
+     - south, M5
+     - 99.2
+   * - ``thru_in_data[255:0]``, ``thru_in_valid``
+     - south, M5
+     - 101.7 to 126.3
+   * - ``rst_bb_n``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - south, M5
+     - 130.6 to 146.1
+   * - ``VDD``, ``VSS``
+     - top, M9
+     - 21 vertical straps each, 1.6 um wide, 2.151 to 141.759 in y
+
+M1 to M8 are blocked over the whole block. M9 carries only the supply straps and is left open
+between them.
 
 
 Clocks
@@ -12,11 +63,36 @@ Clocks
 
 * ``clk_bb`` (889 ps) and ``clk_cfg`` (5.0 ns, asynchronous to ``clk_bb``) enter on the south edge.
   There is no divided or generated clock inside the block.
-* The port budgets count from the mean clock arrival at the block's registers. The chip clock must
-  therefore be balanced to the block's insertion delay. Sign-off measured a mean arrival at the
-  773 port registers of 354 ps at SS, 266 ps at TT and 218 ps at FF for ``clk_bb`` (route-06's
-  sign-off run; 342, 257 and 211 ps on route-04), and 74 ps at SS, 55 ps at TT and 45 ps at FF at
-  the 44 port registers of ``clk_cfg`` (route-04). The Liberty views carry the same latency in their arcs.
+* The port budgets count from the mean clock arrival at the block's port registers, so the chip
+  clock must be balanced to that insertion delay. Sign-off measured it, with the SDC's BUFx4 driver
+  on the clock pin, as follows (route-11):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - clock
+       - port registers
+       - SS
+       - TT
+       - FF
+     * - ``clk_bb``
+       - 773
+       - 354 ps
+       - 266 ps
+       - 218 ps
+     * - ``clk_cfg``
+       - 44
+       - 74 ps
+       - 55 ps
+       - 45 ps
+
+* Over every register and SRAM clock pin, ``clk_bb`` arrives between 316.9 and 387.6 ps at SS
+  (skew 70.7 ps) and between 190.3 and 245.4 ps at FF (skew 55.2 ps), on the same parasitics and
+  driver as sign-off (``make flow-clock-check``, route-11). Run record ``route-08-skew.rst`` gives
+  what set the skew before the ECO narrowed it.
+* The Liberty models carry the latency in their clock-to-output arcs and setup and hold
+  constraints. They were written without a driving cell on the clock pin, so the chip's own clock
+  driver is added once, by the chip's timing.
 * In ``shift`` both clocks run at 10 ns.
 * Both clocks must run while their reset is asserted and released, because every reset reaches the
   logic on clock edges.
@@ -32,6 +108,13 @@ Resets
   the ports.
 * The register-port master should be reset with ``rst_cfg_n``. A request it still holds after the
   reset is served as a new access.
+* ``rst_cfg_n`` must not be asserted alone while a start is pending, from the write of
+  ``CTRL.start`` until its ``cfg_ack``. The reset returns the configuration registers to their
+  defaults while ``clk_bb`` may be sampling them, so a field taken in that window can run with the
+  defaults or a mix of written and default bits, and ``eq_wt_valid`` still rises at its end. Where
+  such a reset cannot be avoided, assert ``rst_bb_n`` with it, so that the field is aborted, and
+  after both resets write the configuration and the start again (*Nosean-CHEST interface*,
+  Resets, Usage rule). The block does not detect the case.
 
 
 Capture source
@@ -85,11 +168,7 @@ Register port
   the FFT's own latency and at most 4,300 cycles of return, stall cycles excluded.
 * Poll ``busy`` for the end of a field. ``done`` stays high from the previous field until the next
   start is taken.
-* Never assert ``rst_cfg_n`` alone while a start is pending (from the write of ``CTRL.start``
-  until its ``cfg_ack``). The reset returns the configuration registers to their defaults while
-  ``clk_bb`` may be sampling them, so a field taken then can run with the defaults or a mix of
-  written and default bits. Where such a reset cannot be avoided, assert ``rst_bb_n`` with it,
-  then write the configuration and the start again (*Nosean-CHEST interface*, Resets, Usage rule).
+* Follow the ``clk_cfg`` usage rule under Resets while a start is pending.
 
 
 Through-bus
@@ -121,19 +200,26 @@ Scan
 Power
 =====
 
-* VDD and VSS are the vertical M9 straps, 1.6 um wide, one of each net every 10.8 um with 5.4 um
-  between them. M8 and M9 carry power only. The chip's grid should join every strap along its
-  length, since the block's drop is measured with each strap fed over its whole pin.
-* The specification's limit of 2% static IR drop per rail covers the drop from the block's M9
-  pins to its cells. The drop in the chip grid above adds to it and must fit the chip's own share.
+* VDD and VSS are the vertical M9 straps, 1.6 um wide, 21 of each net, one of each every 10.8 um
+  with 5.4 um between them. M8 and M9 carry power only. The chip's grid should join every strap
+  along its length, since the block's drop is measured with each strap fed over its whole pin.
+* At the workload's power (78.7 mW at TT, route-11) the static drop from the M9 pins to the
+  cells is 1.38% of VDD (9.66 mV, at the tap SRAM ``u_tap_ram_p1``) and 1.16% on VSS (8.14 mV).
+* The drops of the levels add. Where the chip budgets 2% per rail from its bumps to the cells,
+  the chip's grid above the block may take 0.62% on VDD and 0.84% on VSS at most. Where the
+  chip's budget is its own, the block's 1.38% and 1.16% must be added to the chip's drop at the
+  block's straps.
 * The analysis assumes 1.5 mW per fakeram_256x64, 2.5 mW per fakeram_256x128 and 1.0 mW per
-  fakeregfile_128x64.
+  fakeregfile_128x64, because the kit's SRAM views carry no power.
 
 
 Views
 =====
 
-``make views`` builds these views from the final routed database into ``build/views``. None is
+The released abstract and timing models are committed in ``views/``, generated by ``make views``
+from route-11's final database, which the release run rebuilt. Every ``make signoff`` builds all the views again in
+``build/views`` and sign-off's ``rebuilt`` check requires the committed ones to agree with them
+(route-11). The GDS, netlists, SPEF and SDC files are built by the same target and are not
 committed.
 
 .. list-table::
@@ -141,43 +227,92 @@ committed.
 
    * - view
      - file
-     - content
-   * - GDS
+     - corner, mode, parasitics
+   * - abstract
+     - ``chest.lef`` (committed)
+     - pins on M4 and M5, supply pins on M9, M1 to M8 blocked over the whole block
+   * - late timing models
+     - ``chest_ss.lib``, ``chest_ff.lib`` (committed)
+     - SS and FF, ``func``, extracted parasitics of the routed block, one corner a session; latest
+       path to each output, largest setup and hold of each input; for setup at the chip
+   * - early timing models
+     - ``chest_ss_min.lib``, ``chest_ff_min.lib`` (committed)
+     - as the late models, with each output's clock-to-output moved down to its earliest arrival;
+       for hold at the chip
+   * - layout
      - ``chest.gds``
-     - final layout
-   * - LEF
-     - ``chest.lef``
-     - abstract with pins on M4 and M5, supply pins on M9, the whole block obstructed on M1 to M8
-   * - Liberty
-     - ``chest_ss.lib``, ``chest_ff.lib``; ``chest_ss_min.lib``, ``chest_ff_min.lib``
-     - timing models at SS and FF, each corner written in a session with only that corner loaded;
-       the late models (latest paths) for setup and the early models (earliest clock-to-output)
-       for hold
-   * - netlist
+     - final layout with fill
+   * - netlists
      - ``chest.v``, ``chest_pg.v``
-     - Verilog after scan stitching and routing, without and with supply pins
-   * - SPEF
+     - after scan stitching, routing and the ECO, without and with supply pins
+   * - parasitics
      - ``chest.spef``
-     - parasitics extracted from the routed block (one rule set serves both corners)
-   * - SDC
-     - ``chest.sdc``
-     - ``func`` constraints as the block was timed, with the clock tree built and ``scan_en`` low
+     - extracted from the routed block; one rule set serves every corner
+   * - constraints
+     - ``chest.sdc``, ``chest_shift.sdc``
+     - ``func`` (``scan_en`` held at 0) and ``shift`` (``scan_en`` held at 1), as the timer wrote
+       them with the clock tree built, each naming its port budgets' reference register
 
 The models are written from the ``func`` constraints without ``set_driving_cell``, because the
 model writer would add the clock port's driving cell to every arc. They contain no derate and no
-clock uncertainty, so the chip applies its own. The model writer keeps the latest path to each
-output, which would hide hold misses at the chip: the early model of each corner is the late model
-with each output's clock-to-output tables moved down by the gap between its latest and earliest
-arrival at that corner (rise and fall apart, read without derates). Read both at each corner, the
-late model with ``read_liberty -max`` and the early model with ``read_liberty -min``. In route-09
-(``make signoff`` from a clean checkout of the signed-off flow, whose final DEF is route-08's) the
-largest gap is 33.2 ps at SS and 18.7 ps at FF, both at ``cap_ready``, as in route-07; nine
-constant outputs have no clock-to-output arc.
-The input constraints are the same in both models: the writer keeps the largest setup and the
-largest hold of each input. ``make views`` checks that both read cleanly, that the early model
-has the late model's arcs and constraints and no value later than it, and ``make views-fault``
-requires that check to fail on an early model made later by 5 ps. The ``shift`` constraints are
-in ``constraints/chest_shift.sdc``.
+clock uncertainty, so the chip applies its own. Read both models at each corner, the late model
+with ``read_liberty -max`` and the early model with ``read_liberty -min``. The early model is the
+late model with each output's clock-to-output tables moved down by the gap between its latest and
+earliest arrival at that corner, rise and fall apart, read without derates. The largest gap is
+33.2 ps at SS and 18.7 ps at FF, both at ``cap_ready`` (route-11). Nine constant outputs have no
+clock-to-output arc. The input constraints are the same in both models. ``make views`` checks that
+the views read back, that both SDC files read on the netlist and hold ``scan_en`` at their mode's
+value, and that the early models have the late models' arcs and no value later than them.
+``make views-fault`` requires that check to fail on an early model made later by 5 ps.
 
-The kit's SRAM Liberty is a typical view, derated by 10% in our analysis. Every timing figure that
-passes through an SRAM, in the block's Liberty as well, is an estimate.
+There is no model for ``shift``. The chip times scan shift with the netlist, the SPEF and
+``chest_shift.sdc``, or flat.
+
+
+Port timing
+===========
+
+The port budgets are in *Nosean-CHEST interface*, Ports. Each is the delay outside the block,
+counted from the mean clock arrival at the port registers above, with a minimum of 0 on every input
+and output. Every input is driven by a BUFx4_ASAP7_75t_R and every output loads 10 fF in the
+block's analysis.
+
+Hold from the ports rests on that minimum of 0. The smallest hold slacks of port-started paths in
+``func`` are (route-11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - hold slack
+     - path
+   * - SS
+     - +25.2 ps or more
+     - every hold path at SS has at least +25.2 ps
+   * - TT
+     - +15.8 ps
+     - ``scan_in[15]`` to ``u_cfg/wdata_reg[1]``
+   * - FF
+     - +5.9 ps
+     - ``thru_in_data[239]`` to ``u_thru/g_data[7].data_reg[15]``
+
+These are after the 8 ps hold uncertainty. The through-bus inputs are the tightest at FF, so the
+decoder's ``thru_in_data`` must not arrive earlier than the block's mean ``clk_bb`` arrival at its
+port registers. At the chip the margin is set by the real drivers and wires. Between the block's
+own registers and macros the worst hold at FF is +7.4 ps, at the tap SRAM's ``wen_in``, on the
+flow's extraction (the ECO's report in route-11).
+
+
+Not checked
+===========
+
+* SRAM timing rests on the kit's typical view, derated by 10% in both directions. Every figure
+  through an SRAM, in the block's models as well, is an estimate.
+* The DRC deck ran on 69 of the die's 345 windows of 10 um, as the sign-off command draws them.
+* No gate-level four-state simulation was run. The four-state check runs on the RTL.
+* The block's timing inside a flat chip analysis was not run. Hold inside a block reads a few
+  picoseconds worse there than alone, which the 10 ps hold target of the block's ECO allows for at
+  its registers and macros, but not at the port-started paths above.
+* A ``clk_cfg`` reset while a start is pending is listed under Resets. Simulation shows what zero
+  delay can show (no hang, the start taken at most once, the next start correct), not the mix of
+  bits at the sampling edge.

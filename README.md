@@ -8,7 +8,7 @@ unbiased MMSE weights in two weight lanes. The equalizer reads one 104-bit weigh
 block is one flat ASAP7 partition, top module `chest`, built for 889 ps (1.125 GHz) at SS with eight
 SRAM macros.
 
-![Routed layout of route-06 (M2 to M7): capture SRAM pairs in the west corners, tap SRAMs at the north centre, weight SRAMs on the east edge, the through-bus in the middle column](runs/chest_route.png)
+![Routed layout of route-06, whose placement and wiring route-11 keeps (M2 to M7): capture SRAM pairs in the west corners, tap SRAMs at the north centre, weight SRAMs on the east edge, the through-bus in the middle column](runs/chest_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -17,66 +17,73 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Run route-08 (RTL 678e01f, flow db3fd7f) is the signed-off block: built from synthesis by the
-committed flow (scan-port buffers at stitching, clock buffers for far clock pins after the tree,
-detailed routing), then the threshold-swap ECO with its slew repair and its hold target of 10 ps
-for every register and macro endpoint at FF, fill and GDS. Its routed database is route-07's
-(the same file as route-05's and route-06's). Its whole sign-off run in both modes at SS, TT and FF
-(`signoff run signoff/chest.toml --record`) gave **SIGNOFF PASS**: 28 checks pass (timing in
-`func` and `shift`, clocks, electrical, DRC, LVS, equivalence, the RTL match, gate-level
-simulation, crossings, IR drop and the rest), and frozen, antenna, rebuilt, levels, faults and
-record have nothing to judge. The pending list is empty, and the own checks pass on it.
+Run route-11 is the signed-off block: route-09's routed database (the flow of route-08, whose
+final DEF and netlist it equals) through the ECO that now narrows the clock skew, then fill and GDS.
+Its whole sign-off run (`signoff run signoff/chest.toml --record`) gave **SIGNOFF PASS** with 29
+checks, and the committed views in [views/](views/) equal the ones built from it. The clock, scan
+and views checks pass on it with their planted faults; its placement is route-09's, on which the
+placement checks passed. Commit 02adfe7 is the candidate for release 1.0; its release run from a clean
+checkout (route-12) had not finished when this status was written. The RTL is frozen at commit
+678e01f.
 
-The earlier runs' misses and how they closed are in the run records: route-04 (setup and hold by
-threshold swaps), route-05 (the scan-port buffers and clock slew upstream; its sign-off failed on
-18 scan-enable pins 3.3 ps over the slew limit), route-06 (that slew in the ECO) and route-08 (hold
-margin for flat timing at the chip: register-to-register hold at FF from +5.1 to +7.4 ps at worst).
-
-Route-09 is `make signoff` run once from a clean checkout of commit 04ce0fd, which holds route-08's
-flow: flow to GDS, the whole sign-off run, every own check with its planted fault, and the views,
-in 3 h 14 min with exit status 0 and SIGNOFF PASS (29 checks pass, `record` among them against
-route-08's figures); its final DEF and netlist are route-08's files. Route-07 had done the same
-for commit a769c9c, before the ECO's hold target. The RTL is frozen at commit 678e01f.
+The block's flow: synthesis, floorplan, scan swap and stitching by placement, a clock tree with the
+clock gates as branch points and the SRAM clocks hung on the register tree, clock buffers for far
+clock pins after the tree, global and detailed routing, then a threshold-swap ECO that narrows the
+clock skew, repairs slew and takes every register and macro endpoint to 10 ps of hold at FF, fill
+and GDS. The misses on the way and how they closed are in the run records: route-04 (setup and
+hold by threshold swaps), route-05 and route-06 (scan-port buffers and clock slew), route-08 (hold
+margin for flat timing at the chip), signoff-02 (the outline goal), `route-08-skew.rst` (the clock
+check read routed skew without wires; route-05 to route-09 had 91.8 ps at SS against 80) and
+route-11 (the skew repaired in the ECO).
 
 Open and thin points, none of them a failed check:
 
-- Hold at FF is +4.7 ps at worst, on top of the 8 ps hold uncertainty, on a path from the port
-  `thru_in_data[239]`; port-to-register paths are timed against the port budgets, and at the chip
-  from the real drivers. Between the block's own registers and macros the worst is +7.4 ps (tap
-  SRAM `wen_in`), with 2 endpoints within 10 ps (route-08 sign-off reports).
-- `clk_bb` skew is 76.3 ps at SS against the limit of 80 ps.
+- A `clk_cfg` reset while a start is pending can let the field run with the register defaults or
+  a mix of written and default bits. The interface specification forbids it by a usage rule with
+  a recovery (Resets); the fix in the design is the next change. The bench run `cfg_reset_start`
+  shows what zero-delay simulation can show.
+- The clock skew is repaired by threshold swaps after routing. Its cause, far-pin clock buffers
+  placed after the tree, stays in the tree stage (run record `route-08-skew.rst`).
+- Hold at FF is +5.9 ps at worst, on top of the 8 ps hold uncertainty, on a path from the port
+  `thru_in_data[239]`, timed against the port budget's minimum of 0. Between the block's own
+  registers and macros the worst is +7.4 ps on the flow's extraction.
+- The window of review finding A7 does not occur with two lanes, so no run can show
+  `eq_wt_valid` falling at an uncounted first write; the `backpressure` run reads across the first
+  weight write.
 - The DRC deck ran on 69 of the die's 345 windows, as the command draws them.
 - The SRAM Liberty is a typical view, derated by 10%; figures through the SRAMs are estimates.
 - Liberty models: the model writer keeps only the latest path; the early models for hold are made
   from them by moving each output's clock-to-output down by its gap (see the integration notes).
 
-The figures below come from route-08 unless the row names another run.
+The figures below come from route-11 unless the row names another run.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| weight cycles, first returned bin to last weight write, stalls excluded | at most 4,300 | 4,190 | bench `workload`, RTL 678e01f | met |
-| bench runs on RTL | every run passes, under 40 s | 11 of 11 pass | route-08 sign-off | met |
-| bench runs on the synthesized and routed netlists | every run from three random starts and all ones | 22 of 22 pass | route-08 sign-off | met |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 (two survivors argued equivalent in the specification, Verification) | route-08 sign-off | met |
-| line and branch coverage | 90% | 99.8% of lines, 99.3% of branches | route-08 sign-off, and in CI | met |
-| setup and hold in `func` and `shift` at SS, TT and FF, with OCV | no violation | setup +10.1 ps at SS, hold +4.7 ps at FF (both modes; +7.4 ps register to register); `shift` setup +575.1 ps | route-08 sign-off | met |
-| `clk_bb` skew, every register and SRAM clock pin | at most 80 ps | 76.3 ps at SS, 47.9 ps at FF, extracted (`make flow-clock-check`) | route-08 | met |
-| `clk_bb` flops behind clock gates | at least 85% | 98.1% (16,056 of 16,375 behind 628 gates) | route-08, `make flow-clock-check` | met |
-| SLVT share of cells | at most 25% | 0.4% (360 of 86,435) | route-08, `make flow-clock-check` | met |
-| clock-pin slew at TT | at most 60 ps | 26.1 ps worst | route-08 sign-off | met |
-| slew at SS | at most 320 ps | 309.7 ps worst | route-08 sign-off | met |
-| a buffer on every digital port | every port | every port | route-08 sign-off | met |
-| static IR drop per rail | at most 2% | 1.38% VDD, 1.16% VSS | route-08 sign-off | met |
-| workload power | recorded | 78.7 mW at TT | route-08 sign-off | recorded |
-| scan shift through every chain | passes | 16 chains, 21,568 bits compared, no mismatch | `make scan-check` on route-08, and in route-09 | met |
-| `make signoff` from a clean checkout | passes | exit 0, SIGNOFF PASS, every own check and planted fault as required, 3 h 14 min | route-09 (04ce0fd) | met |
+| weight cycles, first returned bin to last weight write, stalls excluded | at most 4,300 | 4,190 | route-11 sign-off, bench `workload` | met |
+| die area (outline at 54% and 1.6:1) | at most 32,900 um2 | 32,878.6 um2 (228.07 x 144.16 um) | route-11 sign-off, `goals` | met |
+| bench runs on RTL | every run passes, under 40 s | 12 of 12 pass | route-11 sign-off | met |
+| bench runs on the synthesized and routed netlists | every run from three random starts and all ones | 24 of 24 pass | route-11 sign-off | met |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 (two survivors argued equivalent in the specification, Verification) | route-11 sign-off, and in CI | met |
+| line and branch coverage | 90% | 99.8% of lines, 99.3% of branches | route-11 sign-off, and in CI | met |
+| setup and hold in `func` and `shift` at SS, TT and FF, with OCV | no violation | setup +10.1 ps at SS, hold +5.9 ps at FF (both modes); `shift` setup +575.1 ps, recovery +502.5 ps | route-11 sign-off | met |
+| `clk_bb` skew, every register and SRAM clock pin | at most 80 ps | 70.7 ps at SS, 55.2 ps at FF, extracted (`make flow-clock-check`) | route-11 | met |
+| `clk_bb` flops behind clock gates | at least 85% | 98.1% (16,056 of 16,375 behind 628 gates) | route-11, `make flow-clock-check` | met |
+| SLVT share of cells | at most 25% | 0.4% (360 of 86,435) | route-11, `make flow-clock-check` | met |
+| clock-pin slew at TT | at most 60 ps | 26.1 ps worst | route-11 sign-off | met |
+| slew at SS | at most 320 ps | 309.7 ps worst | route-11 sign-off | met |
+| a buffer on every digital port | every port | every port | route-11 sign-off | met |
+| static IR drop per rail | at most 2% | 1.38% VDD, 1.16% VSS | route-11 sign-off | met |
+| workload power | recorded | 78.7 mW at TT | route-11 sign-off | recorded |
+| scan shift through every chain | passes | 16 chains, 21,568 bits compared, no mismatch | route-11, `make scan-check` | met |
+| released views equal the rebuilt ones | equal, Liberty within 1% | LEF and the four models | route-11 sign-off, `rebuilt` | met |
+| `make signoff` from a clean checkout | passes | exit 0, SIGNOFF PASS, every own check and planted fault as required, 3 h 14 min | route-09 (04ce0fd, before the skew repair) | met then; the release run route-12 had not finished |
 | four-state simulation, no control output unknown after reset | passes | passes on the RTL | `make xprop-check`, in CI | met |
-| DRC, LVS, routing | clean | clean (the deck ran on 69 of the die's 345 windows, as the command draws them; 54,113 markers in 19 rules that stock blocks break, not judged) | route-08 sign-off | met |
+| DRC, LVS, routing | clean | clean (the deck ran on 69 of the die's 345 windows, as the command draws them; markers in rules that stock blocks break are not judged) | route-11 sign-off | met |
 | starting utilization, aspect | 54%, 1.6:1 | 54% at floorplan, 1.6:1 core (223.7 x 139.6 um) | route-02 | met |
-| cells | about 50,000 planned, ceiling 100,000 | 70,903 synthesized (`LANES` = 2) | route-08 sign-off | recorded in the specification, Sizing |
+| cells | about 50,000 planned, ceiling 100,000 | 70,903 synthesized (`LANES` = 2) | route-11 sign-off | recorded in the specification, Sizing |
 
 The pending list [signoff/pending](signoff/pending) is empty. The run records are in
-[runs/runs.rst](runs/runs.rst), and the main figures of the last whole run (route-08) in
+[runs/runs.rst](runs/runs.rst), and the main figures of route-11's sign-off in
 [runs/signoff.csv](runs/signoff.csv) (written by `signoff run --record`).
 
 ## Layout of the repository
@@ -92,6 +99,7 @@ The pending list [signoff/pending](signoff/pending) is empty. The run records ar
 | `scripts/` | the floorplan and clock checks and their planted-fault scripts |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs, run records and the layout picture |
+| `views/` | the released abstract and timing models, generated by `make views` |
 
 ## Tools
 
@@ -114,11 +122,12 @@ the placed database with planted faults, which must fail.
 Other targets: `make model-check`, the flow stages `make flow-place`, `flow-cts`,
 `flow-global-route`, `flow-detail-route` (the router, then the ECO of `flow-eco`, then fill) and
 `flow-finish` (each on the database of the stage before, `FLOW_VARIANT` names the build), `make flow-clock-check FLOW_STAGE=6_final`,
-`make scan-check`, `make xprop-check`, `make views` (the hand-off views in `build/views`, with late and early Liberty models at SS and FF; not
-committed) and `make signoff`. Each own check has a `-fault` target that plants a fault and
+`make scan-check`, `make xprop-check`, `make views` (the hand-off views in `build/views`: GDS, LEF, late and early Liberty models at SS and FF, netlists, SPEF and the SDC of both modes; the LEF and the models of the release are committed in `views/`) and `make signoff`. Each own check has a `-fault` target that plants a fault and
 requires the check to fail.
 
-`make signoff` builds the block from a clean checkout to GDS (3 h 47 min in route-07 and 3 h 14 min in route-09 on this machine),
-runs `signoff run signoff/chest.toml`, the own checks and `make views`, and writes one line for
-each to `build/signoff/outcome.txt`. It fails unless the command gives SIGNOFF PASS and every own
-check passes.
+`make signoff` builds the block from a clean checkout to GDS (3 h 14 min in route-09 on this machine),
+builds the views with `make views`, runs `signoff run signoff/chest.toml` (which compares the
+committed views with the rebuilt ones) and the own checks, and writes one line for each to
+`build/signoff/outcome.txt`. It fails unless the command gives SIGNOFF PASS and every own check
+passes. A release run is `make signoff SIGNOFF_FLAGS=--release`, which holds the sign-off run to
+the release bars.
