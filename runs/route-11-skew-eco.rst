@@ -91,5 +91,8 @@ rules that stock blocks break, not judged) and LVS. ``runs/signoff.csv`` now hol
 
 The own checks on route-11: ``flow-clock-check`` PASS at both corners, ``flow-clock-check-fault`` PASS (the corrected check fails on its planted faults), ``scan-check`` PASS (21,568 bits, no mismatch) and its fault target PASS,
 and ``views`` PASS (the LEF equals route-09's, the four models changed with the swapped clock
-cells and were committed in 02adfe7). Not run on route-11: ``flow-check`` on the placement, which
+cells and were committed in 02adfe7). ``views-fault`` first failed on route-11's views: its faulty
+copy of the views had no ``chest_shift.sdc``, so the views check stopped on the missing file before
+it reached the planted early model. With the file linked in (9a4aafd) it fails as it must and the
+target passes. The release run started from 02adfe7 (route-12) carried that defect and was stopped. Not run on route-11: ``flow-check`` on the placement, which
 is route-09's, and the four-state check, which runs on the RTL.

@@ -195,3 +195,14 @@ route-05 to route-09 had 91.8 ps at SS.
      - clean
      - as route-05; skew 70.7 ps at SS and 55.2 ps at FF (corrected check; 91.8 and 62.7 before)
      - ``route-11-skew-eco.rst``
+   * - route-12
+     - RTL 678e01f, flow 02adfe7; ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+     - stopped in global routing, once ``make views-fault`` was seen to fail on route-11's views (its
+       faulty copy lacked the new shift-mode SDC; fixed in 9a4aafd)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - as route-11
+     - ``route-11-skew-eco.rst``
