@@ -725,7 +725,8 @@ than about eight flops, ``advance`` is used as a flop enable instead.
 After the tree is built, every register or clock-gate clock pin farther than 30 um from the driver
 of its leaf net gets a clock buffer of its own, shared with the other far pins within 30 um of it.
 On route-03 two such pins, 37 and 46 um from their leaf buffer, had 110 ps of slew at TT, against a
-limit of 60 ps.
+limit of 60 ps. The tree builder does not balance these buffers, and on route-08 two pins behind
+them set the skew at 91.8 ps at SS, so the stage after routing narrows it again (below).
 
 Flops and the tree use LVT, RVT recovers leakage off the critical paths, and SLVT stays at or below
 25% of the cells.
@@ -749,9 +750,13 @@ Closure after routing
 The routed block is extracted with the platform's rules and the platform's via resistances, which
 the rules lack; without them the clock's insertion delay at SS read 80 ps short of sign-off's
 extraction on route-03. On that extraction a scripted stage (``flow/eco.tcl``, run by
-``make flow-detail-route`` after the router) mends setup at SS with a 10 ps margin and hold at FF
-with a 5 ps margin by threshold swaps alone: a cell takes the same cell of another flavour (R, L,
-SL), whose layout differs only in its implant layers, so no cell moves and no wire changes. The
+``make flow-detail-route`` after the router) narrows the ``clk_bb`` skew to 76 ps at SS, then mends
+setup at SS with a 10 ps margin and hold at FF with a 5 ps margin, by threshold swaps alone: a cell
+takes the same cell of another flavour (R, L, SL), whose layout differs only in its implant layers,
+so no cell moves and no wire changes. For the skew, the clock cells ahead of the latest pin go one
+flavour faster, or those ahead of the earliest pin one flavour slower, whichever narrows the spread
+most, as long as setup keeps its margin and the clock pins stay under the clock slew bound; the
+hold swaps of capture clock cells must then keep the spread within that bound. The
 driver of a net with an input over 97% of the Liberty's 320 ps slew limit at SS goes one flavour
 faster first. A hold swap is kept only if setup keeps its margin, and it never slows such a
 driver again. For hold, the swaps may make the capture clock's
