@@ -297,8 +297,8 @@ Hold from the ports rests on that minimum of 0. The smallest hold slacks of port
      - ``thru_in_data[239]`` to ``u_thru/g_data[7].data_reg[15]``
 
 These are after the 8 ps hold uncertainty. The through-bus inputs are the tightest at FF, so the
-decoder's ``thru_in_data`` must not arrive earlier than the block's mean ``clk_bb`` arrival at its
-port registers. At the chip the margin is set by the real drivers and wires. Between the block's
+decoder's ``thru_in_data`` must not change before the block's mean ``clk_bb`` arrival at its port
+registers after each edge. At the chip the margin is set by the real drivers and wires. Between the block's
 own registers and macros the worst hold at FF is +7.4 ps, at the tap SRAM's ``wen_in``, on the
 flow's extraction (the ECO's report in route-11).
 
@@ -311,8 +311,9 @@ Not checked
 * The DRC deck ran on 69 of the die's 345 windows of 10 um, as the sign-off command draws them.
 * No gate-level four-state simulation was run. The four-state check runs on the RTL.
 * The block's timing inside a flat chip analysis was not run. Hold inside a block reads a few
-  picoseconds worse there than alone, which the 10 ps hold target of the block's ECO allows for at
-  its registers and macros, but not at the port-started paths above.
+  picoseconds worse there than alone, so the block's ECO takes its register and macro endpoints
+  towards 10 ps of hold at FF. Seven endpoints stay between 6.9 and 9.8 ps on the flow's
+  extraction, five of them on the port-started paths above.
 * A ``clk_cfg`` reset while a start is pending is listed under Resets. Simulation shows what zero
   delay can show (no hang, the start taken at most once, the next start correct), not the mix of
   bits at the sampling edge.
