@@ -313,7 +313,7 @@ Not checked
 * The block's timing inside a flat chip analysis was not run. Hold inside a block reads a few
   picoseconds worse there than alone, so the block's ECO takes its register and macro endpoints
   towards 10 ps of hold at FF. Seven endpoints stay between 6.9 and 9.8 ps on the flow's
-  extraction, five of them on the port-started paths above.
+  extraction, six of them on the port-started paths above.
 * A ``clk_cfg`` reset while a start is pending is listed under Resets. Simulation shows what zero
   delay can show (no hang, the start taken at most once, the next start correct), not the mix of
   bits at the sampling edge.
