@@ -206,3 +206,13 @@ route-05 to route-09 had 91.8 ps at SS.
      - not reached
      - as route-11
      - ``route-11-skew-eco.rst``
+   * - route-13
+     - RTL 678e01f, flow e8df989; ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+     - cut off in detailed routing when its machine was shut down; its build folder was lost
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - as route-11
+     - ``route-11-skew-eco.rst``

@@ -22,8 +22,9 @@ final DEF and netlist it equals) through the ECO that now narrows the clock skew
 Its whole sign-off run (`signoff run signoff/chest.toml --record`) gave **SIGNOFF PASS** with 29
 checks, and the committed views in [views/](views/) equal the ones built from it. The clock, scan
 and views checks pass on it with their planted faults; its placement is route-09's, on which the
-placement checks passed. Commit e8df989 is the candidate for release 1.0; its release run from a clean
-checkout (route-13) had not finished when this status was written. The RTL is frozen at commit
+placement checks passed. Commit d5e083e is the candidate for release 1.0; its release run from a clean
+checkout (route-14) had not finished when this status was written. An earlier release run of
+e8df989 (route-13) was cut off in detailed routing when its machine was shut down. The RTL is frozen at commit
 678e01f.
 
 The block's flow: synthesis, floorplan, scan swap and stitching by placement, a clock tree with the
@@ -76,7 +77,7 @@ The figures below come from route-11 unless the row names another run.
 | workload power | recorded | 78.7 mW at TT | route-11 sign-off | recorded |
 | scan shift through every chain | passes | 16 chains, 21,568 bits compared, no mismatch | route-11, `make scan-check` | met |
 | released views equal the rebuilt ones | equal, Liberty within 1% | LEF and the four models | route-11 sign-off, `rebuilt` | met |
-| `make signoff` from a clean checkout | passes | exit 0, SIGNOFF PASS, every own check and planted fault as required, 3 h 14 min | route-09 (04ce0fd, before the skew repair) | met then; the release run route-13 had not finished |
+| `make signoff` from a clean checkout | passes | exit 0, SIGNOFF PASS, every own check and planted fault as required, 3 h 14 min | route-09 (04ce0fd, before the skew repair) | met then; the release run route-14 had not finished |
 | four-state simulation, no control output unknown after reset | passes | passes on the RTL | `make xprop-check`, in CI | met |
 | DRC, LVS, routing | clean | clean (the deck ran on 69 of the die's 345 windows, as the command draws them; markers in rules that stock blocks break are not judged) | route-11 sign-off | met |
 | starting utilization, aspect | 54%, 1.6:1 | 54% at floorplan, 1.6:1 core (223.7 x 139.6 um) | route-02 | met |
