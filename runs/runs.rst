@@ -216,3 +216,14 @@ route-05 to route-09 had 91.8 ps at SS.
      - not reached
      - as route-11
      - ``route-11-skew-eco.rst``
+   * - route-14
+     - RTL 678e01f, release commit d5e083e; ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+     - release run: exit 0, SIGNOFF PASS with 30 checks under the release bars, every own check and
+       planted fault as required, 6 h 19 min
+     - +10.1 (SS)
+     - 0
+     - +5.9 (FF)
+     - 0
+     - clean
+     - as route-11; skew 70.7 ps at SS, 55.2 ps at FF
+     - ``route-14-release.rst``

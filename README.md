@@ -17,15 +17,14 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Run route-11 is the signed-off block: route-09's routed database (the flow of route-08, whose
-final DEF and netlist it equals) through the ECO that now narrows the clock skew, then fill and GDS.
-Its whole sign-off run (`signoff run signoff/chest.toml --record`) gave **SIGNOFF PASS** with 29
-checks, and the committed views in [views/](views/) equal the ones built from it. The clock, scan
-and views checks pass on it with their planted faults; its placement is route-09's, on which the
-placement checks passed. Commit d5e083e is the candidate for release 1.0; its release run from a clean
-checkout (route-14) had not finished when this status was written. An earlier release run of
-e8df989 (route-13) was cut off in detailed routing when its machine was shut down. The RTL is frozen at commit
-678e01f.
+**Release 1.0 is commit d5e083e** (RTL frozen at commit 678e01f). Its release run, route-14, is
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit with an empty build
+folder: it built the block to GDS and the views, ran the whole sign-off under the release bars
+(**SIGNOFF PASS**, 30 checks, nothing open) and the own checks with their planted faults, all
+passing, in 6 h 19 min with exit 0 ([run record](runs/route-14-release.rst)). Its figures equal
+route-11's, the first run of this flow's ECO on route-09's routed database, and the committed views
+in [views/](views/) equal the ones it built. Commits after d5e083e add only run records and notes;
+release notes are in [doc/release-notes.rst](doc/release-notes.rst).
 
 The block's flow: synthesis, floorplan, scan swap and stitching by placement, a clock tree with the
 clock gates as branch points and the SRAM clocks hung on the register tree, clock buffers for far
@@ -56,35 +55,35 @@ Open and thin points, none of them a failed check:
 - Liberty models: the model writer keeps only the latest path; the early models for hold are made
   from them by moving each output's clock-to-output down by its gap (see the integration notes).
 
-The figures below come from route-11 unless the row names another run.
+The figures below come from route-14, the release run, unless the row names another run.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| weight cycles, first returned bin to last weight write, stalls excluded | at most 4,300 | 4,190 | route-11 sign-off, bench `workload` | met |
-| die area (outline at 54% and 1.6:1) | at most 32,900 um2 | 32,878.6 um2 (228.07 x 144.16 um) | route-11 sign-off, `goals` | met |
-| bench runs on RTL | every run passes, under 40 s | 12 of 12 pass | route-11 sign-off | met |
-| bench runs on the synthesized and routed netlists | every run from three random starts and all ones | 24 of 24 pass | route-11 sign-off | met |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 (two survivors argued equivalent in the specification, Verification) | route-11 sign-off, and in CI | met |
-| line and branch coverage | 90% | 99.8% of lines, 99.3% of branches | route-11 sign-off, and in CI | met |
-| setup and hold in `func` and `shift` at SS, TT and FF, with OCV | no violation | setup +10.1 ps at SS, hold +5.9 ps at FF (both modes); `shift` setup +575.1 ps, recovery +502.5 ps | route-11 sign-off | met |
-| `clk_bb` skew, every register and SRAM clock pin | at most 80 ps | 70.7 ps at SS, 55.2 ps at FF, extracted (`make flow-clock-check`) | route-11 | met |
-| `clk_bb` flops behind clock gates | at least 85% | 98.1% (16,056 of 16,375 behind 628 gates) | route-11, `make flow-clock-check` | met |
-| SLVT share of cells | at most 25% | 0.4% (360 of 86,435) | route-11, `make flow-clock-check` | met |
-| clock-pin slew at TT | at most 60 ps | 26.1 ps worst | route-11 sign-off | met |
-| slew at SS | at most 320 ps | 309.7 ps worst | route-11 sign-off | met |
-| a buffer on every digital port | every port | every port | route-11 sign-off | met |
-| static IR drop per rail | at most 2% | 1.38% VDD, 1.16% VSS | route-11 sign-off | met |
-| workload power | recorded | 78.7 mW at TT | route-11 sign-off | recorded |
-| scan shift through every chain | passes | 16 chains, 21,568 bits compared, no mismatch | route-11, `make scan-check` | met |
-| released views equal the rebuilt ones | equal, Liberty within 1% | LEF and the four models | route-11 sign-off, `rebuilt` | met |
-| `make signoff` from a clean checkout | passes | exit 0, SIGNOFF PASS, every own check and planted fault as required, 3 h 14 min | route-09 (04ce0fd, before the skew repair) | met then; the release run route-14 had not finished |
+| weight cycles, first returned bin to last weight write, stalls excluded | at most 4,300 | 4,190 | route-14 sign-off, bench `workload` | met |
+| die area (outline at 54% and 1.6:1) | at most 32,900 um2 | 32,878.6 um2 (228.07 x 144.16 um) | route-14 sign-off, `goals` | met |
+| bench runs on RTL | every run passes, under 40 s | 12 of 12 pass | route-14 sign-off | met |
+| bench runs on the synthesized and routed netlists | every run from three random starts and all ones | 24 of 24 pass | route-14 sign-off | met |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 (two survivors argued equivalent in the specification, Verification) | route-14 sign-off, and in CI | met |
+| line and branch coverage | 90% | 99.8% of lines, 99.3% of branches | route-14 sign-off, and in CI | met |
+| setup and hold in `func` and `shift` at SS, TT and FF, with OCV | no violation | setup +10.1 ps at SS, hold +5.9 ps at FF (both modes); `shift` setup +575.1 ps, recovery +502.5 ps | route-14 sign-off | met |
+| `clk_bb` skew, every register and SRAM clock pin | at most 80 ps | 70.7 ps at SS, 55.2 ps at FF, extracted (`make flow-clock-check`) | route-14 | met |
+| `clk_bb` flops behind clock gates | at least 85% | 98.1% (16,056 of 16,375 behind 628 gates) | route-14, `make flow-clock-check` | met |
+| SLVT share of cells | at most 25% | 0.4% (360 of 86,435) | route-14, `make flow-clock-check` | met |
+| clock-pin slew at TT | at most 60 ps | 26.1 ps worst | route-14 sign-off | met |
+| slew at SS | at most 320 ps | 309.7 ps worst | route-14 sign-off | met |
+| a buffer on every digital port | every port | every port | route-14 sign-off | met |
+| static IR drop per rail | at most 2% | 1.38% VDD, 1.16% VSS | route-14 sign-off | met |
+| workload power | recorded | 78.7 mW at TT | route-14 sign-off | recorded |
+| scan shift through every chain | passes | 16 chains, 21,568 bits compared, no mismatch | route-14, `make scan-check` | met |
+| released views equal the rebuilt ones | equal, Liberty within 1% | LEF and the four models | route-14 sign-off, `rebuilt` | met |
+| `make signoff` from a clean checkout | passes | exit 0, SIGNOFF PASS (30 checks under `--release`), every own check and planted fault as required, 6 h 19 min | route-14 (release run of d5e083e) | met |
 | four-state simulation, no control output unknown after reset | passes | passes on the RTL | `make xprop-check`, in CI | met |
-| DRC, LVS, routing | clean | clean (the deck ran on 69 of the die's 345 windows, as the command draws them; markers in rules that stock blocks break are not judged) | route-11 sign-off | met |
+| DRC, LVS, routing | clean | clean (the deck ran on 69 of the die's 345 windows, as the command draws them; markers in rules that stock blocks break are not judged) | route-14 sign-off | met |
 | starting utilization, aspect | 54%, 1.6:1 | 54% at floorplan, 1.6:1 core (223.7 x 139.6 um) | route-02 | met |
-| cells | about 50,000 planned, ceiling 100,000 | 70,903 synthesized (`LANES` = 2) | route-11 sign-off | recorded in the specification, Sizing |
+| cells | about 50,000 planned, ceiling 100,000 | 70,903 synthesized (`LANES` = 2) | route-14 sign-off | recorded in the specification, Sizing |
 
 The pending list [signoff/pending](signoff/pending) is empty. The run records are in
-[runs/runs.rst](runs/runs.rst), and the main figures of route-11's sign-off in
+[runs/runs.rst](runs/runs.rst), and the main figures of route-11's sign-off (route-14's equal them) in
 [runs/signoff.csv](runs/signoff.csv) (written by `signoff run --record`).
 
 ## Layout of the repository
