@@ -6,7 +6,8 @@ Nosean-CHEST is delivered as one flat hard macro, ``chest``, 228.067 x 144.162 u
 M4 (east and west) and M5 (north and south) and its supply on M9 straps. These notes list what the
 chip around it must provide, and the views it is timed and placed with. Port timing and protocols
 are specified in *Nosean-CHEST interface*. Figures name the run that measured them. The block is
-signed off on route-11's database.
+signed off on route-11's database; release 1.0's release run (route-14, commit d5e083e) rebuilt it
+from a clean checkout with the same sign-off figures and with views equal to the committed ones.
 
 
 Pins
