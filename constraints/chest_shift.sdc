@@ -86,11 +86,13 @@ set_max_delay 889 -ignore_clock_latency -to $sync_first_stages
 # The first stage resolves whatever arrives, so hold is not checked.
 set_false_path -hold -to $sync_first_stages
 
-set cfg_registers [get_cells {u_cfg?noise_start* u_cfg?loading* u_cfg?fft_shift*}]
+set cfg_registers [get_cells {u_cfg?held_noise_start* u_cfg?held_loading* u_cfg?held_fft_shift*}]
 set hold_registers [get_cells {u_seq?noise_start* u_seq?loading* u_seq?fft_shift*}]
 
-# The configuration is held data: it is stable while a start is pending and
-# is sampled into clk_bb only when the synchronized start is taken.
+# The configuration is held data: its copy in the clk_cfg domain loads when a
+# start write is accepted and has no reset, so it is stable from before the
+# request until clk_bb samples it in the cycle that it takes the synchronized
+# start.
 set_max_delay 889 -ignore_clock_latency -from $cfg_registers -to $hold_registers
 # The held data does not change near the sampling edge, so hold is not checked.
 set_false_path -hold -from $cfg_registers -to $hold_registers

@@ -213,13 +213,14 @@ GOLAY_WEIGHTS = (-1, -1, -1, -1, 1, -1, -1)
 
 
 def golay():
+    """Ga128 and Gb128: Ga(n) = A_7(128 - n) and Gb(n) = B_7(128 - n), n = 1..128."""
     a = np.zeros(128, dtype=np.int64)
     a[0] = 1
     b = a.copy()
     for d, w in zip(GOLAY_DELAYS, GOLAY_WEIGHTS):
         b_delayed = np.concatenate((np.zeros(d, dtype=np.int64), b[:-d]))
         a, b = w * a + b_delayed, w * a - b_delayed
-    return a, b
+    return a[::-1].copy(), b[::-1].copy()
 
 
 GA, GB = golay()
@@ -297,12 +298,12 @@ def correlate_direct(stream):
 
 
 def correlate_efficient(stream):
-    # stage k: a_k(n) = W_k a_{k-1}(n - D_k) + b_{k-1}(n), b_k(n) = W_k a_{k-1}(n - D_k) - b_{k-1}(n)
+    # stage k: a_k(n) = W_k a_{k-1}(n) + b_{k-1}(n - D_k), b_k(n) = W_k a_{k-1}(n) - b_{k-1}(n - D_k)
     a = stream.astype(np.int64)
     b = a.copy()
     for d, w in zip(GOLAY_DELAYS, GOLAY_WEIGHTS):
-        a_delayed = np.concatenate((np.zeros(d, dtype=np.int64), a[:-d]))
-        a, b = w * a_delayed + b, w * a_delayed - b
+        b_delayed = np.concatenate((np.zeros(d, dtype=np.int64), b[:-d]))
+        a, b = w * a + b_delayed, w * a - b_delayed
 
     # the output for the window starting at n leaves after the last chip, 127 chips later
     return a[127:], b[127:]

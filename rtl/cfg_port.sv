@@ -11,13 +11,12 @@ module cfg_port (
   output logic        cfg_ack,
   output logic [31:0] cfg_rdata,
   input  logic        start_ack,      // clk_bb levels
-  input  logic        busy,
-  input  logic        done,
+  input  logic [1:0]  status,         // idle 00, busy 01, done 11: one bit changes at a time
   input  logic        bb_in_reset,
   output logic        start_req,
-  output logic [6:0]  noise_start,
-  output logic [15:0] loading,
-  output logic [2:0]  fft_shift
+  output logic [6:0]  held_noise_start,  // configuration of the last accepted start write
+  output logic [15:0] held_loading,
+  output logic [2:0]  held_fft_shift
 );
 
   localparam logic [7:0]  ADDR_CTRL        = 8'h00;
@@ -41,12 +40,16 @@ module cfg_port (
   logic [7:0]  addr_reg;
   logic [15:0] wdata_reg;
   logic        start_ack_sync;
+  logic [1:0]  status_sync;
   logic        busy_sync;
   logic        done_sync;
   logic        bb_in_reset_sync;
   logic        access;
   logic        start_write;
   logic [31:0] read_data;
+  logic [6:0]  reg_noise_start;
+  logic [15:0] reg_loading;
+  logic [2:0]  reg_fft_shift;
 
   // INPUT REGISTERS
   always_ff @(posedge clk) begin
@@ -70,17 +73,18 @@ module cfg_port (
     .q   (start_ack_sync)
   );
 
-  sync_2ff u_busy_sync (
-    .clk (clk),
-    .d   (busy),
-    .q   (busy_sync)
-  );
+  // The field state crosses as a code in which every change outside a clk_bb
+  // reset flips one bit, so a read shows the old state or the new one.
+  for (genvar i = 0; i < 2; i++) begin : g_status_sync
+    sync_2ff u_sync (
+      .clk (clk),
+      .d   (status[i]),
+      .q   (status_sync[i])
+    );
+  end
 
-  sync_2ff u_done_sync (
-    .clk (clk),
-    .d   (done),
-    .q   (done_sync)
-  );
+  assign busy_sync = status_sync == 2'b01;
+  assign done_sync = status_sync == 2'b11;
 
   sync_2ff u_bb_reset_sync (
     .clk (clk),
@@ -95,9 +99,9 @@ module cfg_port (
   always_comb begin
     case (addr_reg)
       ADDR_STATUS:      read_data = {29'd0, bb_in_reset_sync, done_sync, busy_sync};
-      ADDR_NOISE_START: read_data = {25'd0, noise_start};
-      ADDR_LOADING:     read_data = {16'd0, loading};
-      ADDR_FFT_SHIFT:   read_data = {29'd0, fft_shift};
+      ADDR_NOISE_START: read_data = {25'd0, reg_noise_start};
+      ADDR_LOADING:     read_data = {16'd0, reg_loading};
+      ADDR_FFT_SHIFT:   read_data = {29'd0, reg_fft_shift};
       ADDR_ID:          read_data = CHEST_ID;
       default:          read_data = 32'd0;
     endcase
@@ -106,8 +110,7 @@ module cfg_port (
   // HANDSHAKE
   // A start write raises start_req only once the previous acknowledge has
   // dropped, and the access is acknowledged when the sequencer has taken it.
-  // The port serves nothing else meanwhile, so the configuration registers
-  // are stable when clk_bb samples them.
+  // The port serves nothing else meanwhile.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= PORT_IDLE;
@@ -163,16 +166,29 @@ module cfg_port (
   // CONFIGURATION REGISTERS
   always_ff @(posedge clk) begin
     if (rst) begin
-      noise_start <= 7'd96;
-      loading <= 16'd16;
-      fft_shift <= 3'd0;
+      reg_noise_start <= 7'd96;
+      reg_loading <= 16'd16;
+      reg_fft_shift <= 3'd0;
     end else if (access && we_reg) begin
       case (addr_reg)
-        ADDR_NOISE_START: noise_start <= wdata_reg[6:0];
-        ADDR_LOADING:     loading <= wdata_reg[15:0];
-        ADDR_FFT_SHIFT:   fft_shift <= wdata_reg[2:0];
+        ADDR_NOISE_START: reg_noise_start <= wdata_reg[6:0];
+        ADDR_LOADING:     reg_loading <= wdata_reg[15:0];
+        ADDR_FFT_SHIFT:   reg_fft_shift <= wdata_reg[2:0];
         default:          ;
       endcase
+    end
+  end
+
+  // HELD CONFIGURATION
+  // The copy that clk_bb samples loads when a start write is accepted, before
+  // start_req rises, and has no reset: a clk_cfg reset that withdraws a pending
+  // start leaves it as written, so a take of the withdrawn request in the
+  // synchronizer's last cycles still gets the written configuration.
+  always_ff @(posedge clk) begin
+    if (!rst && access && start_write) begin
+      held_noise_start <= reg_noise_start;
+      held_loading <= reg_loading;
+      held_fft_shift <= reg_fft_shift;
     end
   end
 

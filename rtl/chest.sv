@@ -86,8 +86,7 @@ module chest #(
   logic        start_req;
   logic        start_req_sync;
   logic        start_ack;
-  logic        seq_busy;
-  logic        seq_done;
+  logic [1:0]  seq_status;
   logic [6:0]  cfg_noise_start;
   logic [15:0] cfg_loading;
   logic [2:0]  cfg_fft_shift;
@@ -102,13 +101,12 @@ module chest #(
     .cfg_ack     (cfg_ack),
     .cfg_rdata   (cfg_rdata),
     .start_ack   (start_ack),
-    .busy        (seq_busy),
-    .done        (seq_done),
+    .status      (seq_status),
     .bb_in_reset (rst_bb),
     .start_req   (start_req),
-    .noise_start (cfg_noise_start),
-    .loading     (cfg_loading),
-    .fft_shift   (cfg_fft_shift)
+    .held_noise_start (cfg_noise_start),
+    .held_loading     (cfg_loading),
+    .held_fft_shift   (cfg_fft_shift)
   );
 
   sync_2ff u_start_sync (
@@ -139,8 +137,7 @@ module chest #(
     .start_ack       (start_ack),
     .front_start     (front_start),
     .return_start    (return_start),
-    .busy            (seq_busy),
-    .done            (seq_done),
+    .status          (seq_status),
     .noise_start     (noise_start),
     .fft_shift       (fft_shift),
     .delta           (delta)
@@ -180,7 +177,7 @@ module chest #(
 
   // The front end leaves idle only on a start from the sequencer
   always @(posedge clk_bb) begin
-    if (!rst_bb && !seq_busy) begin
+    if (!rst_bb && seq_status != 2'b01) begin
       assert (front_phase == 2'd0);
     end
   end

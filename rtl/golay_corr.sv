@@ -15,37 +15,39 @@ module golay_corr (
 
   assign shift = advance & run;
 
-  // Stage k adds or subtracts the delayed upper branch and the lower branch.
+  // Stage k runs the pair's recursion over the chips: a_k(n) = W_k a_(k-1)(n) +
+  // b_(k-1)(n - D_k) and b_k(n) = W_k a_(k-1)(n) - b_(k-1)(n - D_k), so the outputs
+  // are the correlations with Ga and Gb, the time reversals of A_7 and B_7.
   // Stages 1, 3 and 6 keep both branches negated, so every branch needs exactly one
   // adder and the signs cancel at stage 7. Each branch of stage k is 8 + k bits,
   // which holds every value that 8-bit samples can produce there.
   for (genvar c = 0; c < 2; c++) begin : g_part
     logic signed [7:0]  x;
-    logic signed [7:0]  a0_delayed;
+    logic signed [7:0]  b0_delayed;
     logic signed [8:0]  a1;
     logic signed [8:0]  b1;
-    logic signed [8:0]  a1_delayed;
+    logic signed [8:0]  b1_delayed;
     logic signed [9:0]  a2;
     logic signed [9:0]  b2;
     logic signed [9:0]  a2_q;
     logic signed [9:0]  b2_q;
-    logic signed [9:0]  a2_delayed;
+    logic signed [9:0]  b2_delayed;
     logic signed [10:0] a3;
     logic signed [10:0] b3;
-    logic signed [10:0] a3_delayed;
+    logic signed [10:0] b3_delayed;
     logic signed [11:0] a4;
     logic signed [11:0] b4;
     logic signed [11:0] a4_q;
     logic signed [11:0] b4_q;
-    logic signed [11:0] a4_delayed;
+    logic signed [11:0] b4_delayed;
     logic signed [12:0] a5;
     logic signed [12:0] b5;
-    logic signed [12:0] a5_delayed;
+    logic signed [12:0] b5_delayed;
     logic signed [13:0] a6;
     logic signed [13:0] b6;
     logic signed [13:0] a6_q;
     logic signed [13:0] b6_q;
-    logic signed [13:0] a6_delayed;
+    logic signed [13:0] b6_delayed;
     logic signed [14:0] a7;
     logic signed [14:0] b7;
     logic [14:2]        a7_q;
@@ -59,22 +61,22 @@ module golay_corr (
       .scan_en (scan_en),
       .enable  (shift),
       .din     (x),
-      .dout    (a0_delayed)
+      .dout    (b0_delayed)
     );
 
-    assign a1 = 9'(a0_delayed) - 9'(x);
-    assign b1 = 9'(a0_delayed) + 9'(x);
+    assign a1 = 9'(x) - 9'(b0_delayed);
+    assign b1 = 9'(x) + 9'(b0_delayed);
 
     golay_delay #(.WIDTH(9), .DEPTH(8)) u_delay2 (
       .clk     (clk),
       .scan_en (scan_en),
       .enable  (shift),
-      .din     (a1),
-      .dout    (a1_delayed)
+      .din     (b1),
+      .dout    (b1_delayed)
     );
 
-    assign a2 = 10'(a1_delayed) - 10'(b1);
-    assign b2 = 10'(a1_delayed) + 10'(b1);
+    assign a2 = 10'(a1) - 10'(b1_delayed);
+    assign b2 = 10'(a1) + 10'(b1_delayed);
 
     gated_register #(.WIDTH(20)) u_stage2 (
       .clk     (clk),
@@ -89,23 +91,23 @@ module golay_corr (
       .clk     (clk),
       .scan_en (scan_en),
       .enable  (shift),
-      .din     (a2_q),
-      .dout    (a2_delayed)
+      .din     (b2_q),
+      .dout    (b2_delayed)
     );
 
-    assign a3 = 11'(a2_delayed) - 11'(b2_q);
-    assign b3 = 11'(a2_delayed) + 11'(b2_q);
+    assign a3 = 11'(a2_q) - 11'(b2_delayed);
+    assign b3 = 11'(a2_q) + 11'(b2_delayed);
 
     golay_delay #(.WIDTH(11), .DEPTH(4)) u_delay4 (
       .clk     (clk),
       .scan_en (scan_en),
       .enable  (shift),
-      .din     (a3),
-      .dout    (a3_delayed)
+      .din     (b3),
+      .dout    (b3_delayed)
     );
 
-    assign a4 = 12'(a3_delayed) - 12'(b3);
-    assign b4 = 12'(a3_delayed) + 12'(b3);
+    assign a4 = 12'(a3) - 12'(b3_delayed);
+    assign b4 = 12'(a3) + 12'(b3_delayed);
 
     gated_register #(.WIDTH(24)) u_stage4 (
       .clk     (clk),
@@ -120,23 +122,23 @@ module golay_corr (
       .clk     (clk),
       .scan_en (scan_en),
       .enable  (shift),
-      .din     (a4_q),
-      .dout    (a4_delayed)
+      .din     (b4_q),
+      .dout    (b4_delayed)
     );
 
-    assign a5 = 13'(a4_delayed) + 13'(b4_q);
-    assign b5 = 13'(a4_delayed) - 13'(b4_q);
+    assign a5 = 13'(a4_q) + 13'(b4_delayed);
+    assign b5 = 13'(a4_q) - 13'(b4_delayed);
 
     golay_delay #(.WIDTH(13), .DEPTH(32)) u_delay6 (
       .clk     (clk),
       .scan_en (scan_en),
       .enable  (shift),
-      .din     (a5),
-      .dout    (a5_delayed)
+      .din     (b5),
+      .dout    (b5_delayed)
     );
 
-    assign a6 = 14'(a5_delayed) - 14'(b5);
-    assign b6 = 14'(a5_delayed) + 14'(b5);
+    assign a6 = 14'(a5) - 14'(b5_delayed);
+    assign b6 = 14'(a5) + 14'(b5_delayed);
 
     gated_register #(.WIDTH(28)) u_stage6 (
       .clk     (clk),
@@ -151,12 +153,12 @@ module golay_corr (
       .clk     (clk),
       .scan_en (scan_en),
       .enable  (shift),
-      .din     (a6_q),
-      .dout    (a6_delayed)
+      .din     (b6_q),
+      .dout    (b6_delayed)
     );
 
-    assign a7 = 15'(a6_delayed) - 15'(b6_q);
-    assign b7 = 15'(a6_delayed) + 15'(b6_q);
+    assign a7 = 15'(a6_q) - 15'(b6_delayed);
+    assign b7 = 15'(a6_q) + 15'(b6_delayed);
 
     gated_register #(.WIDTH(26)) u_stage7 (
       .clk     (clk),

@@ -4,7 +4,7 @@ module sequencer (
   input  logic        rst,
   input  logic        scan_en,
   input  logic        start_req,        // synchronized from clk_cfg
-  input  logic [6:0]  cfg_noise_start,  // clk_cfg registers, stable while a start is pending
+  input  logic [6:0]  cfg_noise_start,  // clk_cfg held copy, stable while a start is pending
   input  logic [15:0] cfg_loading,
   input  logic [2:0]  cfg_fft_shift,
   input  logic        front_done,
@@ -12,8 +12,7 @@ module sequencer (
   output logic        start_ack,
   output logic        front_start,
   output logic        return_start,
-  output logic        busy,
-  output logic        done,
+  output logic [1:0]  status,           // idle 00, busy 01, done 11
   output logic [6:0]  noise_start,
   output logic [2:0]  fft_shift,
   output logic [35:0] delta
@@ -76,17 +75,15 @@ module sequencer (
     if (rst) begin
       front_start <= 1'b0;
       return_start <= 1'b0;
-      busy <= 1'b0;
-      done <= 1'b0;
+      status <= 2'b00;
     end else begin
       front_start <= take;
       return_start <= phase == PHASE_FRONT && front_done;
+      // Each change flips one bit, so the state crosses to clk_cfg as a whole.
       if (take) begin
-        busy <= 1'b1;
-        done <= 1'b0;
+        status <= 2'b01;
       end else if (phase == PHASE_RETURN && field_written) begin
-        busy <= 1'b0;
-        done <= 1'b1;
+        status <= 2'b11;
       end
     end
   end

@@ -84,14 +84,14 @@ reason = "each reset is asserted asynchronously and released through the two-flo
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg.start_req", "u_seq.start_ack", "u_seq.busy", "u_seq.done", "u_bb_reset.rst_delay[1]"]
-reason = "four-phase start request and acknowledge, level status bits and the clk_bb reset state, each through a two-flop synchronizer"
+from = ["u_cfg.start_req", "u_seq.start_ack", "u_seq.status", "u_bb_reset.rst_delay[1]"]
+reason = "four-phase start request and acknowledge, the field state as a two-bit code in which every change outside a clk_bb reset flips one bit (idle 00, busy 01, done 11, decoded after the synchronizers), and the clk_bb reset state, each bit through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg.noise_start", "u_cfg.loading", "u_cfg.fft_shift"]
+from = ["u_cfg.held_noise_start", "u_cfg.held_loading", "u_cfg.held_fft_shift"]
 to = ["u_seq.noise_start", "u_seq.loading", "u_seq.fft_shift"]
-reason = "configuration words are stable while a start request is pending and are loaded only in the cycle that clk_bb takes the synchronized request; a clk_cfg reset in that window breaks this (the words return to their defaults while clk_bb may sample them, so a field can take the defaults or a mix), which the interface specification forbids by its usage rule under Resets: rst_cfg_n is not asserted alone between the start write and cfg_ack"
+reason = "the held copy of the configuration loads only when a start write is accepted, before start_req rises, and has no reset, so it is stable from before the request until clk_bb has taken it, also when a clk_cfg reset withdraws the request in the synchronizer's last cycles; clk_bb loads its own copy only in the cycle that it takes the synchronized request"
 
 # RELEASED VIEWS
 [[rebuilt]]
