@@ -48,6 +48,39 @@ def test_correlator(results):
                            f"({mismatches} mismatches)")
 
 
+# STANDARD PAIR
+
+# IEEE 802.11ad-2012, 21.11: Ga128 and Gb128, chip 1 in the most significant bit, 1 for +1
+GA128_HEX = "c059cf563fa6cf56c059cf56c05930a9"
+GB128_HEX = "3fa630a9c05930a9c059cf56c05930a9"
+
+
+def chips_from_hex(text):
+    value = int(text, 16)
+    return np.array([1 if (value >> (127 - m)) & 1 else -1 for m in range(128)], dtype=np.int64)
+
+
+def test_standard_pair(reverse=False):
+    ga = chips_from_hex(GA128_HEX)
+    gb = chips_from_hex(GB128_HEX)
+    if reverse:
+        ga, gb = ga[::-1], gb[::-1]
+    check(np.array_equal(cm.GA, ga) and np.array_equal(cm.GB, gb), "model pair equals the standard's Ga128 and Gb128")
+
+    # field of transmit 0 from the typed pair, 40 times, 5 chips late, into receive 0
+    table = {"a": ga, "b": gb}
+    repetition = np.concatenate([sign * table[kind] for kind, sign in cm.REPETITION])
+    field = np.concatenate((repetition, repetition))
+    x = np.zeros((2, 2048, 2), dtype=np.int64)
+    x[0, 5:, 0] = 40 * field[:2048 - 5]
+    taps = cm.accumulate_taps(cm.correlate(x))
+    expected = np.zeros_like(taps)
+    expected[0, 0, 5, 0] = 128 * 40
+    error = int(np.abs(taps - expected).max())
+    check(error == 0, f"standard-pair field, one path of 40 at tap 5: taps equal 128 h (largest error {error}, "
+                      f"T_00 I at tap 5 is {taps[0, 0, 5, 0]})")
+
+
 # SIDELOBES
 
 def test_sidelobes(segments, results):
@@ -231,15 +264,19 @@ def test_capture_round_trip(results):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--mutate", choices=["segments"],
-                        help="run the sidelobe check with segments 1 to 6, which must fail")
+    parser.add_argument("--mutate", choices=["segments", "pair"],
+                        help="run the sidelobe check with segments 1 to 6, or the standard-pair check "
+                             "with the time-reversed pair, either of which must fail")
     arguments = parser.parse_args()
 
     results = {name: gen_cases.build_case(name) for name in gen_cases.CASES}
     if arguments.mutate == "segments":
         test_sidelobes(SEGMENTS_ONE_TO_SIX, results)
+    elif arguments.mutate == "pair":
+        test_standard_pair(reverse=True)
     else:
         test_golay()
+        test_standard_pair()
         test_correlator(results)
         test_sidelobes(cm.SEGMENTS, results)
         test_capture_round_trip(results)
