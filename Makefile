@@ -6,15 +6,20 @@ include flow/flow.mk
 include flow/views.mk
 include tb/xprop/xprop.mk
 include tb/scan/scan.mk
+include tb/unit/unit.mk
 
 .PHONY: all model-check sim ci ci-function ci-xprop ci-flow ci-early ci-floorplan-fault signoff
 
 all: ci
 
 # MODEL AND VECTORS
+# Each planted mistake must make the model's tests fail.
 model-check:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/gen_cases.py --check
+	mkdir -p build
+	! $(PYTHON) model/test_model.py --mutate segments > build/model-mutate-segments.log 2>&1
+	! $(PYTHON) model/test_model.py --mutate pair > build/model-mutate-pair.log 2>&1
 
 # SIGN-OFF GROUPS RUN IN CI
 ci-function:
@@ -33,7 +38,7 @@ ci-early: ci-flow
 ci-floorplan-fault: ci-flow
 	$(MAKE) flow-floorplan-fault
 
-ci: model-check ci-function ci-xprop ci-flow ci-early ci-floorplan-fault
+ci: model-check unit-status-check ci-function ci-xprop ci-flow ci-early ci-floorplan-fault
 
 # WHOLE SIGN-OFF
 # From a clean checkout: the flow to GDS, then the whole sign-off run, the
