@@ -13,13 +13,15 @@ include tb/unit/unit.mk
 all: ci
 
 # MODEL AND VECTORS
-# Each planted mistake must make the model's tests fail.
+# Each planted mistake must make its own check fail, and nothing else.
 model-check:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/gen_cases.py --check
 	mkdir -p build
-	! $(PYTHON) model/test_model.py --mutate segments > build/model-mutate-segments.log 2>&1
-	! $(PYTHON) model/test_model.py --mutate pair > build/model-mutate-pair.log 2>&1
+	$(PYTHON) model/test_model.py --mutate segments > build/model-mutate-segments.log 2>&1; test $$? -eq 1
+	grep -q '^FAIL unit path from transmit' build/model-mutate-segments.log
+	$(PYTHON) model/test_model.py --mutate pair > build/model-mutate-pair.log 2>&1; test $$? -eq 1
+	grep -q '^FAIL standard-pair field' build/model-mutate-pair.log
 
 # SIGN-OFF GROUPS RUN IN CI
 ci-function:
