@@ -49,7 +49,7 @@
       "+test=backpressure",
       "+test=sram_stalls",
       "+test=sram_stalls +seed=4",
-      "+test=limits",
+      "+test=limits,standard_pair",
       "+test=cfg_reset_start"
     ]
   },

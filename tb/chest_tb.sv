@@ -1,7 +1,8 @@
 module chest_tb;
 
   // CASES
-  localparam int CASES = 11;
+  localparam int STANDARD_PATHS = 5;
+  localparam int CASES = 11 + STANDARD_PATHS;
   localparam int MULTIPATH_A = 0;
   localparam int MULTIPATH_B = 1;
   localparam int MULTIPATH_C = 2;
@@ -13,6 +14,7 @@ module chest_tb;
   localparam int ZERO_INPUT = 8;
   localparam int SMALL_BINS = 9;
   localparam int RANK_ONE = 10;               // built here on the zero_input capture
+  localparam int STANDARD_PAIR = 11;          // built here from the standard's Golay pair, one case per path
 
   // REGISTER MAP
   localparam logic [7:0] ADDR_CTRL = 8'h00;
@@ -187,7 +189,8 @@ module chest_tb;
       NOISE_START_127: return "noise_start_127";
       ZERO_INPUT:      return "zero_input";
       SMALL_BINS:      return "small_bins";
-      default:         return "rank_one";
+      RANK_ONE:        return "rank_one";
+      default:         return $sformatf("standard_pair_%0d", c - STANDARD_PAIR);
     endcase
   endfunction
 
@@ -279,14 +282,174 @@ module chest_tb;
     case_loaded[RANK_ONE] = 1'b1;
   endtask
 
+  // STANDARD GOLAY PAIR
+  // Ga128 and Gb128 of IEEE 802.11ad, chip 1 in the top bit, 1 for +1. A field is built from them with the
+  // segment table and covers of the training field, through a channel of one path.
+  localparam logic [127:0] GA128 = 128'hc059_cf56_3fa6_cf56_c059_cf56_c059_30a9;
+  localparam logic [127:0] GB128 = 128'h3fa6_30a9_c059_30a9_c059_cf56_c059_30a9;
+  localparam bit SEGMENT_GA [8] = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1};
+  localparam int SEGMENT_SIGN [8] = '{-1, -1, 1, -1, -1, 1, -1, -1};
+  localparam int COVER_TX1 [2] = '{1, -1};
+
+  // One path per case, with gains that keep every 8-bit sample unclipped
+  localparam int PATH_RECEIVE [STANDARD_PATHS] = '{0, 1, 0, 1, 0};
+  localparam int PATH_TRANSMIT [STANDARD_PATHS] = '{0, 1, 1, 0, 0};
+  localparam int PATH_DELAY [STANDARD_PATHS] = '{5, 17, 0, 90, 127};
+  localparam int PATH_GAIN_I [STANDARD_PATHS] = '{40, -23, 0, 100, 127};
+  localparam int PATH_GAIN_Q [STANDARD_PATHS] = '{0, 31, -64, -27, -127};
+
+  // A tap adds eight correlator outputs, each rounded by at most half an LSB. With integer gains the path's
+  // own tap is exact, and every other tap is zero before rounding, so it reads at most 4.
+  localparam int PATH_TAP_TOLERANCE = 2;
+  localparam int ZERO_TAP_BOUND = 4;
+
+  // Chip n (0 to 2047) sent by transmit polarization t
+  function automatic int standard_chip(input int t, input int n);
+    int           segment;
+    logic [127:0] golay;
+    segment = (n % 1024) / 128;
+    golay = SEGMENT_GA[segment] ? GA128 : GB128;
+    return (t == 1 ? COVER_TX1[n / 1024] : 1) * SEGMENT_SIGN[segment] * (golay[127 - n % 128] ? 1 : -1);
+  endfunction
+
+  // The return is all-zero bins, so every row has beta = 0 and the weight word of rank_one, whatever Rn.
+  task automatic build_standard_pair(input int c);
+    int          path;
+    int          chip;
+    int          n;
+    logic [7:0]  sample_i;
+    logic [7:0]  sample_q;
+    logic [63:0] beat;
+    if (case_loaded[c]) begin
+      return;
+    end
+    path = c - STANDARD_PAIR;
+    config_vec[c*3] = NOISE_START_DEFAULT;
+    config_vec[c*3+1] = LOADING_DEFAULT;
+    config_vec[c*3+2] = FFT_SHIFT_DEFAULT;
+
+    // CAPTURE
+    for (int m = 0; m < 1024; m++) begin
+      beat = '0;
+      for (int i = 0; i < 2; i++) begin
+        n = 2 * m + i - PATH_DELAY[path];
+        chip = n >= 0 ? standard_chip(PATH_TRANSMIT[path], n) : 0;
+        sample_i = 8'(chip * PATH_GAIN_I[path]);
+        sample_q = 8'(chip * PATH_GAIN_Q[path]);
+        beat[32*PATH_RECEIVE[path] + 16*i +: 16] = {sample_q, sample_i};
+      end
+      cap_vec[c*1024+m] = beat;
+    end
+
+    // TAPS OF THE CHANNEL
+    for (int k = 0; k < 128; k++) begin
+      tap_vec[c*128+k] = '0;
+    end
+    tap_vec[c*128+PATH_DELAY[path]][32*(2*PATH_RECEIVE[path] + PATH_TRANSMIT[path]) +: 32]
+      = {16'(128 * PATH_GAIN_Q[path]), 16'(128 * PATH_GAIN_I[path])};
+
+    // RETURN AND WEIGHTS
+    for (int b = 0; b < 512; b++) begin
+      bin_vec[c*512+b] = '0;
+      weight_vec[c*512+b] = RANK_ONE_WEIGHT;
+    end
+    case_loaded[c] = 1'b1;
+  endtask
+
   task automatic load_case(input int c);
-    if (c == RANK_ONE) begin
+    if (c >= STANDARD_PAIR) begin
+      build_standard_pair(c);
+    end else if (c == RANK_ONE) begin
       read_case(ZERO_INPUT);
       build_rank_one();
     end else begin
       read_case(c);
     end
   endtask
+
+  // STANDARD-PAIR TAP CHECK
+  int  frame_path_error = 0;
+  int  frame_path_i = 0;
+  int  frame_path_q = 0;
+  int  frame_zero_largest = 0;
+  int  frame_zero_value = 0;
+  int  frame_zero_tap = -1;
+  int  frame_zero_entry = 0;
+  int  frame_zero_part = 0;
+  int  standard_frames = 0;
+  int  standard_path_worst = 0;
+  int  standard_zero_worst = 0;
+
+  function automatic string entry_name(input int entry, input int part);
+    return $sformatf("T_%0d%0d %s", entry / 2, entry % 2, part == 0 ? "I" : "Q");
+  endfunction
+
+  function automatic string complex_text(input int i, input int q);
+    return q < 0 ? $sformatf("%0d - %0dj", i, -q) : $sformatf("%0d + %0dj", i, q);
+  endfunction
+
+  function automatic void check_standard_tap(input int c, input int k, input logic [127:0] data);
+    int path;
+    int got;
+    int expected;
+    int deviation;
+    path = c - STANDARD_PAIR;
+    if (k == 0) begin
+      frame_path_error = 0;
+      frame_zero_largest = 0;
+      frame_zero_tap = -1;
+    end
+    if ($isunknown(data)) begin
+      report_error($sformatf("tap %0d of %s is unknown", k, case_name(c)));
+      return;
+    end
+    for (int entry = 0; entry < 4; entry++) begin
+      for (int part = 0; part < 2; part++) begin
+        got = int'($signed(data[32*entry + 16*part +: 16]));
+        expected = int'($signed(tap_vec[c*128+k][32*entry + 16*part +: 16]));
+        deviation = got > expected ? got - expected : expected - got;
+        if (k == PATH_DELAY[path] && entry == 2 * PATH_RECEIVE[path] + PATH_TRANSMIT[path]) begin
+          if (part == 0) frame_path_i = got;
+          else frame_path_q = got;
+          if (deviation > frame_path_error) begin
+            frame_path_error = deviation;
+          end
+        end else if (deviation > frame_zero_largest) begin
+          frame_zero_largest = deviation;
+          frame_zero_value = got;
+          frame_zero_tap = k;
+          frame_zero_entry = entry;
+          frame_zero_part = part;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void judge_standard_frame(input int c);
+    int path;
+    path = c - STANDARD_PAIR;
+    standard_frames++;
+    if (frame_path_error > standard_path_worst) begin
+      standard_path_worst = frame_path_error;
+    end
+    if (frame_zero_largest > standard_zero_worst) begin
+      standard_zero_worst = frame_zero_largest;
+    end
+    $display("cycle %0d: %s, receive %0d from transmit %0d at delay %0d, h = %s: T_%0d%0d tap %0d is %s, 128 h is %s, largest other tap %0d",
+             cycle, case_name(c), PATH_RECEIVE[path], PATH_TRANSMIT[path], PATH_DELAY[path],
+             complex_text(PATH_GAIN_I[path], PATH_GAIN_Q[path]), PATH_RECEIVE[path], PATH_TRANSMIT[path],
+             PATH_DELAY[path], complex_text(frame_path_i, frame_path_q),
+             complex_text(128 * PATH_GAIN_I[path], 128 * PATH_GAIN_Q[path]), frame_zero_largest);
+    if (frame_path_error > PATH_TAP_TOLERANCE) begin
+      report_error($sformatf("%s: the path's tap is %0d LSB from 128 h (at most %0d allowed)", case_name(c),
+                             frame_path_error, PATH_TAP_TOLERANCE));
+    end
+    if (frame_zero_largest > ZERO_TAP_BOUND) begin
+      report_error($sformatf("%s: %s at tap %0d reads %0d where the channel gives 0 (at most %0d allowed)",
+                             case_name(c), entry_name(frame_zero_entry, frame_zero_part), frame_zero_tap,
+                             frame_zero_value, ZERO_TAP_BOUND));
+    end
+  endfunction
 
   // TEST CONTROLS
   // Written by the test sequence only, read by the interface models.
@@ -393,6 +556,7 @@ module chest_tb;
   int           loose_written = 0;
   int           loose_default = 0;
   int           loose_undecided = 0;
+  int           loose_other = 0;
   int           readback_issued = 0;
   int           readback_verified = 0;
   int           readback_base = 0;
@@ -507,8 +671,8 @@ module chest_tb;
     end
   endfunction
 
-  // A field that may have sampled the defaults is judged on its whole readback. Each case used here differs from
-  // its other configuration in every word, so a full match names the configuration.
+  // The field of a withdrawn start is judged on its whole readback. Each case used here differs from its other
+  // configuration in every word, so a full match names the configuration. Only the written one passes.
   function automatic void judge_loose_field();
     int decided;
     decided = -1;
@@ -520,17 +684,15 @@ module chest_tb;
     end else if (readback_default_case >= 0 && readback_default_hits == 514) begin
       decided = readback_default_case;
       loose_default++;
-      $display("cycle %0d: field ran on the register defaults (weights of %s)", cycle, case_name(decided));
-    end else if (readback_written_case >= 0 && readback_default_case >= 0) begin
-      report_error($sformatf("weights match neither configuration (%0d and %0d of 514 reads)",
-                             readback_written_hits, readback_default_hits));
+      report_error($sformatf("field of a withdrawn start ran on the register defaults (weights of %s)",
+                             case_name(decided)));
     end else if (readback_written_case >= 0) begin
-      loose_undecided++;
-      $display("cycle %0d: configuration not decidable, protocol checked only (%0d of 514 reads match the written one)",
-               cycle, readback_written_hits);
+      loose_other++;
+      report_error($sformatf("field of a withdrawn start is not on the written configuration (%0d of 514 reads match %s)",
+                             readback_written_hits, case_name(readback_written_case)));
     end else begin
       loose_undecided++;
-      $display("cycle %0d: configuration not decidable, protocol checked only (%0d of 514 reads match the defaults)",
+      $display("cycle %0d: field not on the defaults (%0d of 514 reads match them), written values not decidable, protocol checked only",
                cycle, readback_default_hits);
     end
     if (decided >= 0 && eq_wt_valid === 1'b1) begin
@@ -714,7 +876,9 @@ module chest_tb;
         if (!tx_in_frame) begin
           report_error("tap beat outside a frame");
         end else begin
-          if (fft_tx_data !== tap_vec[field_case*128+tx_index]) begin
+          if (field_case >= STANDARD_PAIR) begin
+            check_standard_tap(field_case, tx_index, fft_tx_data);
+          end else if (fft_tx_data !== tap_vec[field_case*128+tx_index]) begin
             report_error($sformatf("tap %0d of %s: got %h, expected %h", tx_index, case_name(field_case), fft_tx_data,
                                    tap_vec[field_case*128+tx_index]));
           end
@@ -723,6 +887,9 @@ module chest_tb;
             rx_window = 1'b1;
           end
           if (tx_index == 128) begin
+            if (field_case >= STANDARD_PAIR) begin
+              judge_standard_frame(field_case);
+            end
             tx_in_frame = 1'b0;
             frames_sent++;
             rx_pending = 1'b1;
@@ -1629,13 +1796,41 @@ module chest_tb;
     wait_fields_done(5);
   endtask
 
+  // One field per path, on the register defaults. The first is a gain of 40 at delay 5 from transmit 0 to
+  // receive 0.
+  task automatic test_standard_pair();
+    int  done_before;
+    bit  write_config;
+    eq_mode = EQ_RANDOM;
+    tx_mode = TX_RANDOM;
+    rx_mode = RX_RANDOM;
+    for (int path = 0; path < STANDARD_PATHS; path++) begin
+      load_case(STANDARD_PAIR + path);
+      write_config = shadow_noise_start != config_vec[(STANDARD_PAIR+path)*3]
+                     || shadow_loading != config_vec[(STANDARD_PAIR+path)*3+1]
+                     || shadow_fft_shift != config_vec[(STANDARD_PAIR+path)*3+2];
+      done_before = fields_done;
+      start_field(STANDARD_PAIR + path, write_config);
+      wait_fields_done(done_before + 1);
+    end
+    if (standard_frames != STANDARD_PATHS) begin
+      report_error($sformatf("%0d standard-pair tap frames checked, expected %0d", standard_frames, STANDARD_PATHS));
+    end
+    $display("standard pair: %0d paths, worst path tap %0d LSB from 128 h (at most %0d), largest other tap %0d (at most %0d)",
+             STANDARD_PATHS, standard_path_worst, PATH_TAP_TOLERANCE, standard_zero_worst, ZERO_TAP_BOUND);
+  endtask
+
   // CLK_CFG RESET AROUND A START
-  // A withdrawn start may still run, on the written values or on the defaults. Both cases below are written with
-  // 127, 256 and 3. These are noise_start_127's own values, while single_path has the defaults and zero noise
-  // taps, so only the loading separates its two sets of weights.
+  // A withdrawn start gives no field or one field on the written values. Both cases below are written with 127,
+  // 256 and 3, which differ from the defaults in every register. These are noise_start_127's own values, so its
+  // vectors decide the written values. single_path has the defaults and zero noise taps, so only the loading
+  // separates its two sets of weights and its vectors name a field on the defaults.
   localparam logic [31:0] LOOSE_NOISE_START = 32'd127;
   localparam logic [31:0] LOOSE_LOADING = 32'd256;
   localparam logic [31:0] LOOSE_FFT_SHIFT = 32'd3;
+
+  localparam real SWEEP_FIRST = -4.5;
+  localparam int SWEEP_POINTS = 10;
 
   int fields_started = 0;
   int fresh_index = 0;
@@ -1869,28 +2064,14 @@ module chest_tb;
     start_fresh();
 
     // START HELD UNTIL THE FIELD ENDS
-    reset_at_take(NOISE_START_127, -1.5);
-    start_fresh();
-    reset_at_take(SINGLE_PATH, -0.5);
-    start_fresh();
-    reset_at_take(SINGLE_PATH, 0.5);
-    start_fresh();
-    reset_at_take(NOISE_START_127, 1.5);
-    start_fresh();
-
-    // RECOVERY BY A CLK_BB RESET
-    // A field taken in the window is aborted, then new values and a start give a clean field.
-    reset_at_take(SINGLE_PATH, 0.5);
-    if (field_active && field_loose) begin
-      fields_started--;
+    // The reset reaches the port once in each clk_bb cycle from 4.5 cycles before the first eq_wt_valid sample
+    // to 4.5 after it, for each of the two cases.
+    for (int point = 0; point < SWEEP_POINTS; point++) begin
+      reset_at_take(NOISE_START_127, SWEEP_FIRST + point);
+      start_fresh();
+      reset_at_take(SINGLE_PATH, SWEEP_FIRST + point);
+      start_fresh();
     end
-    while (readback_active) begin
-      wait_bb(1);
-    end
-    pulse_bb_reset(16);
-    wait_bb(40);
-    check_status(0, 0, 0);
-    start_fresh();
     wait_fields_done(fields_started);
 
     wait_bb(60);
@@ -1899,17 +2080,40 @@ module chest_tb;
       report_error($sformatf("%0d capture phases and %0d tap frames for %0d fields and %0d aborted", capture_phases,
                              frames_sent, fields_done, fields_aborted));
     end
-    $display("clk_cfg resets %0d: starts withdrawn %0d, loose fields on written values %0d, on defaults %0d, undecided %0d",
-             cfg_reset_points, starts_withdrawn, loose_written, loose_default, loose_undecided);
+    $display("clk_cfg resets %0d: starts withdrawn %0d, fields of withdrawn starts on written values %0d, on defaults %0d, on neither %0d, not the defaults but undecided %0d",
+             cfg_reset_points, starts_withdrawn, loose_written, loose_default, loose_other, loose_undecided);
   endtask
+
+  // TEST LIST
+  // A run may chain tests, as in +test=limits,standard_pair. Most tests wait for absolute field counts, so
+  // only the first of a chain may be one of them.
+  typedef string name_list_t [$];
+
+  function automatic name_list_t test_list();
+    string      text;
+    name_list_t names;
+    int         first;
+    if (!$value$plusargs("test=%s", text)) begin
+      text = "workload";
+    end
+    first = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    return names;
+  endfunction
 
   // WATCHDOG
   initial begin
-    string name;
-    int    limit_us;
-    limit_us = 120;
-    if ($value$plusargs("test=%s", name) && name == "cfg_reset_start") begin
-      limit_us = 240;
+    name_list_t names;
+    int         limit_us;
+    names = test_list();
+    limit_us = 0;
+    foreach (names[i]) begin
+      limit_us += names[i] == "cfg_reset_start" ? 400 : 120;
     end
     #(limit_us * 1us);
     report_error("watchdog expired");
@@ -1919,33 +2123,37 @@ module chest_tb;
 
   // SEQUENCE
   initial begin : sequence_tests
-    string test_name;
-    int    seed;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
+    name_list_t names;
+    int         seed;
+    names = test_list();
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
     void'($urandom(seed));
-    $display("test %s, seed %0d, clk_bb period %0.3f ns", test_name, seed, period_ns);
+    $display("test %s, seed %0d, clk_bb period %0.3f ns", names[0], seed, period_ns);
+    for (int i = 1; i < names.size(); i++) begin
+      $display("then test %s", names[i]);
+    end
 
     reset_both();
     check_all_registers();
     check_status(0, 0, 0);
 
-    case (test_name)
-      "workload":       test_workload();
-      "resets_front":   test_resets_front();
-      "resets_back":    test_resets_back();
-      "start_in_reset": test_start_in_reset();
-      "traffic":        test_traffic();
-      "backpressure":   test_backpressure();
-      "sram_stalls":    test_sram_stalls();
-      "limits":         test_limits();
-      "cfg_reset_start": test_cfg_reset_start();
-      default:          report_error({"unknown test ", test_name});
-    endcase
+    foreach (names[i]) begin
+      case (names[i])
+        "workload":        test_workload();
+        "resets_front":    test_resets_front();
+        "resets_back":     test_resets_back();
+        "start_in_reset":  test_start_in_reset();
+        "traffic":         test_traffic();
+        "backpressure":    test_backpressure();
+        "sram_stalls":     test_sram_stalls();
+        "limits":          test_limits();
+        "standard_pair":   test_standard_pair();
+        "cfg_reset_start": test_cfg_reset_start();
+        default:           report_error({"unknown test ", names[i]});
+      endcase
+    end
     wait_bb(20);
     finish_run();
   end
