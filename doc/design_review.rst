@@ -100,12 +100,17 @@ of the first RTL. The specification carries every fix below, and a run marked op
        at SS, hold at FF +16.4 ps
    * - A1
      - With segments 1 to 6 of each repetition the overlaps of each window with its neighbours do
-       not cancel. The products with the following segment sum to -1 for (Ga, Gb) and to -1 for
-       (Gb, Ga). One noiseless path at tap 0 or tap 127 leaves Golay sidelobes of up to 88 against a
-       peak of 1,536 in the reference model, which corrupt Rn and H.
+       not cancel. The product of each segment's sign with the sign of the segment that follows it
+       sums to -1 over the Ga windows followed by Gb and to -1 over the Gb windows followed by Ga,
+       and the same holds for the preceding segments. These are sums of segment signs, so they do
+       not depend on the pair, and the cross-correlations of Ga and Gb remain in the taps. For a
+       noiseless path at any tap from 0 to 127 from either transmit polarization, the reference
+       model gives Golay sidelobes of up to 88 against a peak of 1,536, which corrupt Rn and H.
      - serious
-     - Only segments 1, 3, 4 and 6 contribute (gain 1,024 chips, eight addends). Their neighbour
-       products cancel exactly, and the model's single-path test shows zero sidelobes.
+     - Only segments 1, 3, 4 and 6 contribute (gain 1,024 chips, eight addends). Their sign products
+       sum to 0 for each kind of neighbour, following and preceding, so the overlap terms cancel
+       for any pair. What remains are the Ga and Gb autocorrelations, which cancel off the peak
+       because the pair is complementary. The model's single-path test shows zero sidelobes.
      - model test, ``sram_stalls`` run (case ``single_path``)
    * - A2
      - After a ``clk_bb`` reset between tap 127 and bin 0, the FFT, which is not reset, still owes

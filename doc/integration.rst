@@ -9,6 +9,11 @@ are specified in *Nosean-CHEST interface*. Figures name the run that measured th
 signed off on route-11's database; release 1.0's release run (route-14, commit d5e083e) rebuilt it
 from a clean checkout with the same sign-off figures and with views equal to the committed ones.
 
+The RTL has changed since release 1.0 by three repairs (*Nosean-CHEST release notes*, Changes since
+release 1.0), and the block will be laid out again. The behaviour at the ports described here is
+that of the repaired RTL. The layout, the views and the measured figures are release 1.0's until the
+new layout is signed off.
+
 
 Pins
 ====
@@ -109,13 +114,9 @@ Resets
   the ports.
 * The register-port master should be reset with ``rst_cfg_n``. A request it still holds after the
   reset is served as a new access.
-* ``rst_cfg_n`` must not be asserted alone while a start is pending, from the write of
-  ``CTRL.start`` until its ``cfg_ack``. The reset returns the configuration registers to their
-  defaults while ``clk_bb`` may be sampling them, so a field taken in that window can run with the
-  defaults or a mix of written and default bits, and ``eq_wt_valid`` still rises at its end. Where
-  such a reset cannot be avoided, assert ``rst_bb_n`` with it, so that the field is aborted, and
-  after both resets write the configuration and the start again (*Nosean-CHEST interface*,
-  Resets, Usage rule). The block does not detect the case.
+* A ``clk_cfg`` reset while a start is pending withdraws the start without ``cfg_ack``. Either no
+  field follows, or one field follows on the configuration written before the start, and
+  ``STATUS.busy`` tells which (*Nosean-CHEST interface*, Resets).
 
 
 Capture source
@@ -166,10 +167,11 @@ Register port
 * Read ``STATUS.busy`` before writing a start. A start written during a field holds the port until
   the field ends, and one written while ``clk_bb`` is held in reset holds it until the reset ends.
   A field takes the capture time, about 2,100 cycles of correlation, at least 256 cycles of send,
-  the FFT's own latency and at most 4,300 cycles of return, stall cycles excluded.
+  the wait for the serial scaling of Rn, the FFT's own latency and at most 4,300 cycles of return,
+  stall cycles excluded.
 * Poll ``busy`` for the end of a field. ``done`` stays high from the previous field until the next
-  start is taken.
-* Follow the ``clk_cfg`` usage rule under Resets while a start is pending.
+  start is taken. The two bits cross as one state, so a read at the end of a field shows one of
+  them high, never both or neither.
 
 
 Through-bus
@@ -315,6 +317,3 @@ Not checked
   picoseconds worse there than alone, so the block's ECO takes its register and macro endpoints
   towards 10 ps of hold at FF. Seven endpoints stay between 6.9 and 9.8 ps on the flow's
   extraction, six of them on the port-started paths above.
-* A ``clk_cfg`` reset while a start is pending is listed under Resets. Simulation shows what zero
-  delay can show (no hang, the start taken at most once, the next start correct), not the mix of
-  bits at the sampling edge.

@@ -341,19 +341,22 @@ Send
 * ``fft_tx_ready`` may change in any cycle. The block never waits for it before raising
   ``fft_tx_valid``.
 * Beats may have gaps between them. At most one beat is read from the taps every second cycle.
+* The first tap beat follows capture beat 1023.
 
 Return
 ------
 
-* ``fft_rx_ready`` is high only in the return phase, which starts a few cycles after tap 127 has
-  transferred. The FFT must therefore take all 128 taps of a frame before any of its bins is
+* ``fft_rx_ready`` is high only in the return phase, which starts at most 81 + 8 x ``FFT_SHIFT``
+  cycles after tap 127 has transferred, stall cycles excluded, because it waits for the serial
+  scaling of Rn. The FFT must therefore take all 128 taps of a frame before any of its bins is
   taken.
 * The block takes one bin every 16 / ``LANES`` cycles on average, so ``fft_rx_ready`` can be low in
   any cycle of the phase. The FFT must hold ``fft_rx_valid``, ``fft_rx_first`` and ``fft_rx_data``
   until the beat transfers.
 * Beats are accepted and discarded until one carries ``fft_rx_first``. That beat is bin 0, and the
   next 511 transfers are bins 1 to 511. ``fft_rx_first`` on any of them is ignored.
-* No beat transfers after bin 511 until the return phase of the next field.
+* ``fft_rx_ready`` is low from the cycle after bin 511 transfers until the return phase of the next
+  field.
 
 Flush
 -----
@@ -392,7 +395,7 @@ with ``eq_rd_valid`` high in cycle n+3, the fourth cycle counting the request.
   cycle c. The pipeline does not advance in a stall cycle, whichever SRAM the request reads.
 * ``eq_wt_valid`` is low from reset. It falls at the first weight write of a field and rises in the
   cycle after the 512th. It then stays high until the next field's first weight write or a
-  ``clk_bb`` reset.
+  ``clk_bb`` reset. Words are written in the order of bins 1, 2, ..., 511, 0.
 * A request in cycle n with ``eq_wt_valid`` high in cycles n and n+1 returns the weight word of the
   last completed field.
 * A request in cycle n gets its ``eq_rd_valid`` if and only if ``fft_flush`` is low in cycles n+1,
@@ -495,14 +498,18 @@ Registers
 
 * Unused bits read 0 and ignore writes. Other addresses read 0 and ignore writes, and are
   acknowledged as usual. A write of 0 to ``CTRL`` does nothing.
-* A field uses the values of ``NOISE_START``, ``LOADING`` and ``FFT_SHIFT`` that it sampled when its
-  start was taken.
+* A field uses the values that ``NOISE_START``, ``LOADING`` and ``FFT_SHIFT`` had when its start was
+  written.
 * ``busy`` is high from the start take until the field's last weight is written.
 * ``done`` rises as ``busy`` falls at the end of a field. It falls when the next start is taken and
   in a ``clk_bb`` reset.
 * ``bb_in_reset`` is high while the ``clk_bb`` domain is in reset.
-* The three ``STATUS`` bits pass two-flop synchronizers, so a read shows the ``clk_bb`` state of two
-  to three ``clk_cfg`` cycles earlier.
+* ``busy`` and ``done`` cross from ``clk_bb`` as one field state, a two-bit code in which every
+  change outside a ``clk_bb`` reset flips one bit (idle 00, busy 01, done 11). Each code bit and
+  ``bb_in_reset`` pass a two-flop synchronizer, and ``busy`` and ``done`` are decoded after them. A
+  read therefore shows the ``clk_bb`` state of two to three ``clk_cfg`` cycles earlier. At a field
+  end or a start take it shows the old or the new state, so a field end, or a take that follows a
+  completed field, never reads as ``busy`` and ``done`` both low or both high.
 
 Start
 -----
@@ -510,16 +517,19 @@ Start
 A write of 1 to ``CTRL.start`` is held with ``cfg_ack`` low until the ``clk_bb`` domain has taken
 the start. The domain takes it when it is idle and out of reset, and then samples the configuration.
 A start written while a field runs is taken when the field ends, and one written while ``clk_bb`` is
-in reset is taken when the reset ends. In both cases the register port is held until then. Once the
-start is acknowledged, a ``STATUS`` read shows ``busy`` high or, if the field has already ended,
-``done`` high, unless a ``clk_bb`` reset has aborted the field in the meantime.
+in reset is taken when the reset ends. In both cases the register port is held until then. A start
+written while the block is idle and out of reset gets ``cfg_ack`` in the sixth or seventh cycle
+after the first cycle in which ``cfg_req`` is high. Once the start is acknowledged, a ``STATUS``
+read shows ``busy`` high or, if the field has already ended, ``done`` high, unless a ``clk_bb``
+reset has aborted the field in the meantime.
 
 
 Resets
 ======
 
 Edges below are counted from the first rising edge of the domain's clock after the reset pin
-changes. Each count can be one edge later, depending on how the synchronizer resolves.
+changes. Each count can be one edge later, depending on how the synchronizer resolves. A pulse of
+any length, even one shorter than a clock cycle, has the full effect and the edge counts below.
 
 ``clk_bb`` domain
 -----------------
@@ -541,36 +551,19 @@ changes. Each count can be one edge later, depending on how the synchronizer res
 
 * ``cfg_ack`` is low from the third edge after ``rst_cfg_n`` falls. The port serves accesses again
   from the fifth edge after ``rst_cfg_n`` rises.
-* The registers return to their defaults.
-* A pending start is withdrawn and gets no acknowledge. The ``clk_bb`` domain may still take it if
-  it was idle and had already seen the request, so either no field or one field follows.
-  ``STATUS.busy`` tells which.
-* A field taken in that window can run with a configuration that was not written. The reset
-  returns ``NOISE_START``, ``LOADING`` and ``FFT_SHIFT`` to their defaults while the ``clk_bb``
-  domain may be sampling them, so the field gets the written values, the defaults, or a mix of
-  written and default bits where the reset meets the sampling edge. Its taps do not depend on the
-  configuration, but its weights are then not those of the written configuration, and
-  ``eq_wt_valid`` still rises at its end.
+* The registers return to their defaults and read back as such.
+* A pending start is withdrawn without ``cfg_ack``. Either no field follows, or exactly one field
+  follows on the configuration written before the start, never on the defaults or a mix of the
+  two. ``STATUS.busy`` tells which.
+* The port keeps a copy of ``NOISE_START``, ``LOADING`` and ``FFT_SHIFT`` that loads when the start
+  write is accepted and has no reset, and the sequencer samples that copy when it takes the start.
+  Because ``start_req`` passes a two-flop synchronizer, the ``clk_bb`` domain can still take the
+  start in the two or three ``clk_bb`` cycles after the reset has cleared ``start_req``.
 * A running field finishes with the configuration it started with.
 * The master is expected to drop ``cfg_req`` in the same reset. A request still held after the reset
   is served as a new access.
 
 Neither reset alone ever produces a start.
-
-Usage rule
-----------
-
-``rst_cfg_n`` must not be asserted while a start is pending, that is from the write of
-``CTRL.start`` until its ``cfg_ack``. The register port holds ``cfg_ack`` low for that whole time,
-so a master sees the window. Where a ``clk_cfg`` reset cannot be kept out of it, the field that
-may follow must be discarded:
-
-#. Assert ``rst_bb_n`` as well, together with ``rst_cfg_n`` or before a field taken in the window
-   can end. This aborts that field, and ``eq_wt_valid`` stays low until a later field completes.
-#. After both resets have ended, write ``NOISE_START``, ``LOADING`` and ``FFT_SHIFT`` again,
-   then write ``CTRL.start``.
-
-The weights of the next completed field are then those of the written configuration.
 
 
 Where requests meet
@@ -602,13 +595,19 @@ Where requests meet
    * - ``clk_bb`` reset just after a start is taken
      - The field is aborted. The start is acknowledged once and is not taken again.
    * - ``clk_cfg`` reset while a start is held
-     - The start is withdrawn without an acknowledge. No field or one field follows, and that field
-       may run with the defaults or a mix of written and default bits. This breaks the usage rule
-       (see Resets).
+     - The start is withdrawn without ``cfg_ack``. Either no field follows, or exactly one field
+       follows on the configuration written before the start, never on the defaults or a mix (see
+       Resets).
+   * - ``STATUS`` read at the end of a field or at a start take
+     - Returns the old or the new state, never a mix of the two. At a field end, and at a take that
+       follows a completed field, it reads ``busy`` = 1 and ``done`` = 0 or ``busy`` = 0 and
+       ``done`` = 1, never both low or both high.
    * - ``STATUS`` read during a ``clk_bb`` reset
      - Acknowledged as usual. It returns ``bb_in_reset`` = 1, ``busy`` = 0, ``done`` = 0 once the
-       synchronizers have caught up, and the old or the new value of each bit within two to three
-       ``clk_cfg`` cycles of the reset edges.
+       synchronizers have caught up. Within two to three ``clk_cfg`` cycles of the reset edges the
+       bits can be mixed. ``bb_in_reset`` can show its old or new value apart from the other two,
+       and a reset of a block that shows ``done`` changes both code bits at once, so a read can
+       then also show ``busy`` = 1 with ``done`` = 0.
    * - any register access during a ``clk_cfg`` reset
      - Not acknowledged in reset. A request still held afterwards is served as a new access.
    * - through-bus beats across either reset

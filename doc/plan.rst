@@ -32,9 +32,10 @@ sequencer has three phases: ``IDLE``, ``FRONT`` (capture, correlation, FFT send)
    ``LANES`` weight lanes and written as one 128-bit word per bin into two 256x128 SRAMs, which the
    equalizer reads.
 
-A field takes 1,024 capture beats at the source's rate, 2,048 cycles of correlation plus the
-correlator depth, at least 256 cycles of send, the FFT's own latency and at most 4,300 cycles of
-return, stall cycles excluded.
+A field takes 1,024 capture beats at the source's rate, then 2,048 cycles of correlation plus the
+correlator depth and at least 256 cycles of send, with tap 127 transferring 2,318 cycles after
+capture beat 1023 when ``fft_tx_ready`` stays high and no stall occurs, then the wait for the serial
+scaling of Rn, the FFT's own latency and at most 4,300 cycles of return, stall cycles excluded.
 
 
 Numbers and rounding
@@ -55,13 +56,17 @@ kept exact and never saturated.
 Training field
 ==============
 
-The Golay pair Ga, Gb (128 chips of +1 or -1) is built by the 802.11ad recursion with delays
-``D = 1, 8, 2, 4, 16, 32, 64`` and weights ``W = -1, -1, -1, -1, +1, -1, -1``::
+The Golay pair Ga, Gb (128 chips of +1 or -1) is the Ga128 and Gb128 of IEEE 802.11ad-2012. It is
+built by the standard's recursion with delays ``D = 1, 8, 2, 4, 16, 32, 64`` and weights
+``W = -1, -1, -1, -1, +1, -1, -1``, read backwards::
 
     A_0 = B_0 = delta(n)
     A_k(n) = W_k A_(k-1)(n) + B_(k-1)(n - D_k)
     B_k(n) = W_k A_(k-1)(n) - B_(k-1)(n - D_k)
-    Ga = A_7(0..127),  Gb = B_7(0..127)
+    Ga(n) = A_7(128 - n),  Gb(n) = B_7(128 - n),  n = 1..128
+
+Ga begins +1 +1 -1 -1 -1 -1 -1 -1 and Gb begins -1 -1 +1 +1 +1 +1 +1 +1. The sums below number the
+chips from 0, so ``Ga[m] = Ga(m + 1)`` and ``Gb[m] = Gb(m + 1)`` for m = 0..127.
 
 One repetition is 1,024 chips in eight segments of 128:
 
@@ -117,16 +122,17 @@ correlator gives, for I and Q separately::
     Ca(n) = sum_{m=0..127} Ga[m] x(n + m)
     Cb(n) = sum_{m=0..127} Gb[m] x(n + m)
 
-The correlator is the seven-stage efficient form, with the delays and weights of the recursion
-above::
+The correlator is the seven-stage efficient form. It delays the b branch and runs the recursion
+above over the chips::
 
     a_0(n) = b_0(n) = x(n)
-    a_k(n) = W_k a_(k-1)(n - D_k) + b_(k-1)(n)
-    b_k(n) = W_k a_(k-1)(n - D_k) - b_(k-1)(n)
+    a_k(n) = W_k a_(k-1)(n) + b_(k-1)(n - D_k)
+    b_k(n) = W_k a_(k-1)(n) - b_(k-1)(n - D_k)
 
 so that ``a_7`` and ``b_7`` give Ca and Cb of the window that ends at the current chip. A register
-follows both branches after every second stage, and the sequencer allows for that latency. With
-8-bit inputs ``|C| <= 16,384``, so the last stage is 16 bits wide. The outputs are rounded to 12 bits::
+follows both branches after every second stage, and the sequencer allows for that latency. Stage k
+is 8 + k bits wide. With 8-bit inputs ``|C| <= 16,328`` (Gb has 56 chips of +1 and 72 of -1), so
+the 15 bits of the last stage hold every output. The outputs are rounded to 12 bits::
 
     ya(n) = sat12(rnd(Ca(n), 3)),   yb(n) = sat12(rnd(Cb(n), 3))
 
@@ -164,8 +170,9 @@ Two properties decide this set.
   segment 0 (-Gb) and segment 2 (+Gb), so their overlap terms cancel in pairs. The Gb windows of
   segments 4 and 6 cancel against segments 5 and 7 (+Ga, -Ga) and segments 3 and 5 (-Ga, +Ga) in
   the same way. What remains is twice the sum of the Ga and Gb autocorrelations, which is zero off
-  the peak. Taking all of segments 1 to 6 breaks this balance and leaves Golay sidelobes of up to 88
-  against a peak of 1,536 for a single noiseless path.
+  the peak. Taking all of segments 1 to 6 breaks this balance. A single noiseless path at any tap
+  from 0 to 127, from either transmit polarization, then leaves Golay sidelobes of up to 88 against
+  a peak of 1,536.
 
 Taps
 ----
@@ -468,34 +475,46 @@ asynchronous reset, and they stay off the scan chains.
 What a reset of one domain alone does at the ports is specified in *Nosean-CHEST interface*,
 Resets. In short, a ``clk_bb`` reset aborts the field and holds every transfer port idle with
 ``fft_flush`` high, while the registers keep their values and the through-bus carries on. A
-``clk_cfg`` reset restores the register defaults and withdraws a pending start, while a running
-field finishes with the configuration it started with. Neither reset alone produces a start.
+``clk_cfg`` reset restores the register defaults and withdraws a pending start, after which no field
+or one field on the configuration written before the start follows. A running field finishes with
+the configuration it started with. Neither reset alone produces a start.
 
 Start handshake
 ---------------
 
 The start crosses into ``clk_bb`` as a level request held across the crossing (four-phase).
 
-* A write of 1 to ``CTRL.start`` raises ``start_req`` in ``clk_cfg`` and holds the access
-  (``cfg_ack`` low).
+* A write of 1 to ``CTRL.start`` copies ``NOISE_START``, ``LOADING`` and ``FFT_SHIFT`` into a held
+  copy in the register port, raises ``start_req`` in ``clk_cfg`` and holds the access (``cfg_ack``
+  low).
 * The sequencer sees ``start_req`` through a synchronizer. It takes the start only when it is idle
-  and out of reset. It then samples the configuration registers as held data and raises
-  ``start_ack``.
+  and out of reset. It then samples the held copy and raises ``start_ack``.
 * The register port sees ``start_ack`` through a synchronizer, gives ``cfg_ack`` and drops
   ``start_req``. The sequencer drops ``start_ack`` when it sees ``start_req`` low.
 * A new start request waits until the register port sees ``start_ack`` low.
 
 ``start_ack`` follows ``start_req`` even while ``clk_bb`` is in reset, so a start taken just before a
-reset is acknowledged once and never taken a second time. While a start is pending the register
-port serves nothing else, so the configuration registers are stable when ``clk_bb`` samples them.
+reset is acknowledged once and never taken a second time.
+
+The held copy loads when the start write is accepted, before ``start_req`` rises, and has no reset.
+It is therefore stable from before the request until ``clk_bb`` has taken it. A ``clk_cfg`` reset
+clears ``start_req`` and the registers, but the synchronizer can still show the request to an idle
+sequencer for two or three ``clk_bb`` cycles. A take in that window samples the copy and so gets the
+written configuration, never the defaults or a mix of the two.
 
 Crossings
 ---------
 
 * ``clk_cfg`` to ``clk_bb``: ``start_req`` through a two-flop synchronizer (wrapper ``sync_2ff``),
-  and ``NOISE_START``, ``LOADING`` and ``FFT_SHIFT`` as held data sampled on the start take.
-* ``clk_bb`` to ``clk_cfg``: ``start_ack``, ``busy``, ``done`` and ``bb_in_reset``, each a single bit
-  through its own ``sync_2ff``. No multi-bit value crosses this way.
+  and the held copy of ``NOISE_START``, ``LOADING`` and ``FFT_SHIFT`` as held data sampled on the
+  start take.
+* ``clk_bb`` to ``clk_cfg``: ``start_ack``, ``bb_in_reset`` and the two bits of the field state,
+  each through its own ``sync_2ff``. The sequencer keeps the field state as a two-bit code in which
+  every change outside a ``clk_bb`` reset flips one bit (idle 00, busy 01, done 11), and
+  ``cfg_port`` decodes ``busy`` and ``done`` after the synchronizers. A ``STATUS`` read at a field
+  end or a take therefore shows the old or the new state. A field end, or a take that follows a
+  completed field, never reads as (``busy``, ``done``) = (0, 0) or (1, 1). Only a ``clk_bb`` reset
+  of the done state changes both bits at once, so mixed bits appear only at reset edges.
 * Every crossing and asynchronous input has ``set_max_delay`` of 0.889 ns with
   ``-ignore_clock_latency`` and a ``set_false_path -hold``, each with a written reason in the
   constraints.
@@ -872,10 +891,10 @@ in ``runs/``.
 Verification
 ============
 
-The reference model is the executable form of this document. Its own tests check the efficient
-correlator against the direct sums, the zero sidelobes of segments 1, 3, 4 and 6 (and the failure
-of segments 1 to 6), and the weights against floating point. It generates the vectors of every
-case in ``tests/cases``.
+The reference model is the executable form of this document. Its own tests check the pair against
+the standard's Ga128 and Gb128, the efficient correlator against the direct sums, the zero sidelobes
+of segments 1, 3, 4 and 6 (and the failure of segments 1 to 6), and the weights against floating
+point. It generates the vectors of every case in ``tests/cases``.
 
 The self-checking testbench ``chest_tb`` is written from this document and the interface
 specification. For every field that completes it checks the 128 taps sent to the FFT and the 512
@@ -910,19 +929,25 @@ weight words bit-exactly against the model, and Rn through the weights.
    * - ``sram_stalls`` (seeds 1 and 4)
      - single and paired equalizer stalls at random spacing through whole fields, so that stalls
        follow every kind of SRAM read (cases ``single_path`` and ``tx1_silent``)
-   * - ``limits``
+   * - ``limits``, then ``standard_pair`` (one run)
      - cases ``full_scale``, ``noise_start_0`` and ``noise_start_127``, then a field built in the
        testbench (``rank_one``: the ``zero_input`` capture, LOADING 0, one rank-one bin repeated 512
        times) in which every row takes the beta <= 0 path with non-zero g', then ``small_bins``,
-       in which 379 of the 1,024 rows have a raw exponent below 0 in the model
+       in which 379 of the 1,024 rows have a raw exponent below 0 in the model. Then five fields
+       built in the testbench from Ga128 and Gb128 typed in as hex, with the segment table and
+       covers of the training field, each through one noiseless path on the defaults: 40 at delay
+       5 from transmit 0 to receive 0, then delays 0, 17, 90 and 127 on both polarizations up to
+       127 - 127j. Their taps are judged against 128 h, not the vectors: the path's tap within
+       2 LSB and every other tap within 4 (eight rounded outputs of at most half an LSB each). The
+       return is all-zero bins, so every weight word is the beta <= 0 word
    * - ``cfg_reset_start``
-     - ``clk_cfg`` reset alone while a start is held: three offsets from the start write to an idle
-       engine (before the request crosses, after it, at the acknowledge edge) and four offsets of
-       -1.5 to +1.5 ``clk_bb`` cycles around the take of a start held until a field ends. A start
-       that runs is checked against the written values or the defaults, whichever can be decided,
-       and every reset is followed by a start with new values that is checked bit-exactly. A last
-       reset at +0.5 is followed by the recovery of the usage rule (*Nosean-CHEST interface*,
-       Resets), a ``clk_bb`` reset that aborts the field taken on the defaults
+     - ``clk_cfg`` reset alone while a start written with 127, 256 and 3 is held: three offsets from
+       the start write to an idle engine (before the request crosses, after it, at the acknowledge
+       edge), then one reset reaching the port in each ``clk_bb`` cycle from 4.5 before to 4.5
+       after the first ``eq_wt_valid`` of the field that the start waits behind, each offset once
+       with ``noise_start_127`` and once with ``single_path``. A withdrawn start must give no field
+       or one field bit-exact on the written values. A field on the defaults or on neither fails,
+       and every reset is followed by a start with new values that is checked bit-exactly
 
 Every run checks the through-bus (each beat out exactly one cycle later, also across both resets),
 the outputs held in each reset, the equalizer read latency and the absence of X on control
@@ -934,10 +959,20 @@ running field. The delay from bin 511 to ``eq_wt_valid`` is fixed, so the testbe
 release cycle that puts a ``clk_cfg`` edge at the wanted offset, and a reset more than half a
 cycle off its offset fails the run. The cases are chosen so that the two configurations differ in
 every weight word. ``noise_start_127`` runs with its own values (127, 256, 3), so its vectors
-decide the written values. ``single_path`` runs with the same values, and its vectors decide the
-defaults, because its noise taps are zero and only the loading changes its weights. A field that
-matches neither known set is counted as undecided and checked on the protocol only (taps,
-handshakes, ``eq_wt_valid``, 512 words read).
+decide the written values. ``single_path`` runs with the same values, and its vectors show a field
+on the defaults, because its noise taps are zero and only the loading changes its weights. No
+vectors exist for ``single_path`` on 127, 256 and 3, so a field of that capture that runs is
+judged only as not on the defaults (taps, handshakes, ``eq_wt_valid``, 512 words read), and the
+bit-exact check of the written values rests on the ``noise_start_127`` fields.
+
+The status crossing has a unit run of its own, ``unit-status-check`` (``tb/unit``, Icarus), because
+a zero-delay bench cannot show unequal wire delays. It simulates ``cfg_port`` and ``sequencer``
+with the two ``status`` wires delayed unequally (100 and 300 ps either way, then 40 and 840 ps
+either way, within the 889 ps bound). Over 180 fields it places a ``clk_cfg`` edge -100 to
++1,000 ps after the ``clk_bb`` edge that ends the field, in 25 ps steps, and reads ``STATUS``
+through the port around each field end and after each take. Every read must show ``busy`` or
+``done`` alone, of the state before or after the change, and each skew must put some reads between
+the two arrivals (80 of 1,621 reads do).
 
 The workload run prints ``FIGURE weight_cycles N`` once, with N the largest over its fields. For
 one field ``N = c1 - c0 - s``. Here c0 is the cycle in which bin 0 transfers on the FFT return, c1
@@ -956,15 +991,19 @@ Known weaknesses of the verification:
   exercised only by the model's random lane test and the lane's own unit test.
 * The 12-bit saturation after the correlator cannot engage: the largest correlator output is
   16,328, which rounds to 2,041. The RTL leaves it out, and ``full_scale`` reaches the bound.
-* A ``clk_cfg`` reset within a few ``clk_bb`` cycles of a start being taken can let the field
-  sample the register defaults instead of the written values, or a mix of both where the two
-  clock edges meet. The start is taken once, but with a configuration that was not written. The
-  hazard is open, and the usage rule of *Nosean-CHEST interface* (Resets) keeps a master out of
-  it. ``cfg_reset_start`` covers only what zero-delay simulation shows: no hang, at most one field
-  per start, and a field on the defaults when the reset reaches the port between about one
-  ``clk_bb`` cycle before and one after the first cycle that shows ``eq_wt_valid`` (two of its
-  eight resets, as their weights show). A mix cannot appear there, because every configuration
-  flop resets at the same edge.
+* A take is never read between the two arrivals of the status bits. The port holds a start
+  write until the take has crossed back, so the first read after a take samples the wires about
+  32 ns later, and ``unit-status-check`` covers the one-bit code at field ends only. A ``clk_bb``
+  reset of a block that shows ``done`` flips both bits, metastable resolution and unequal clock
+  insertion delays are not simulated.
+* ``standard_pair`` judges taps and the protocol. Its return is all-zero bins, so its weights do
+  not depend on Rn or the configuration, and Rn on the standard's pair is checked through the
+  regenerated vectors only. With integer gains the path's tap is exact, so the 2 LSB allowance is
+  not exercised, and no field has several paths or noise.
+* The ``cfg_reset_start`` sweep is zero-delay, so each ``clk_bb`` cycle is hit at one phase and a
+  mix of written and default bits cannot appear. That the held copy is stable under real delays
+  rests on the design (it loads only at an accepted start write and has no reset) and on its
+  crossing constraint.
 * The window of finding A7 does not occur with two lanes. The first weight word is written in a
   cycle in which the smoother is never waiting for a bin, so a starved return cannot hold that
   write without ``advance``, and a write held by an equalizer request is not made at all. A probe
@@ -1010,8 +1049,8 @@ target that plants a fault and requires it to fail:
 RTL freeze
 ==========
 
-The RTL is frozen at commit 678e01f. The first whole sign-off run called for no RTL change: its
-findings were in the testbench, the flow and the sign-off configuration (run record route-02).
-Later RTL changes need a reason from a report, a review finding or a failing test, and are recorded
-in the run records. Coverage runs in CI from the freeze on.
+The RTL is frozen at commit 95b71bc. Release 1.0 was built from the RTL of commit 678e01f, and the
+only RTL changes since are the three repairs of 95b71bc (the Golay pair, the held configuration and
+the status crossing). Further RTL changes need a reason from a report, a review finding or a failing
+test, and are recorded in the run records. Coverage runs in CI from the freeze on.
 

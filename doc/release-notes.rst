@@ -1,30 +1,55 @@
-=================================
-Nosean-CHEST release notes, 1.0
-=================================
+==========================
+Nosean-CHEST release notes
+==========================
+
+These notes give the changes made since release 1.0 and the record of release 1.0 itself.
+
+
+Changes since release 1.0
+=========================
+
+Three repairs change the RTL after release 1.0 (commit 95b71bc). The block will be laid out and
+signed off again. Until then the figures in these notes are release 1.0's.
+
+* Golay pair. The correlators, the model and the vectors now use the Ga128 and Gb128 of IEEE
+  802.11ad-2012, which are A_7 and B_7 read backwards. Release 1.0 correlated with A_7 and B_7
+  themselves, so its taps are wrong for a field from a standard transmitter.
+* Held configuration. The register port keeps a copy of ``NOISE_START``, ``LOADING`` and
+  ``FFT_SHIFT`` that loads when a start write is accepted and has no reset, and the sequencer
+  samples that copy. A ``clk_cfg`` reset while a start is pending now gives no field or one field
+  on the written configuration, so release 1.0's usage rule for that reset is withdrawn.
+* Status crossing. ``busy`` and ``done`` cross as one two-bit state in which every change outside
+  a ``clk_bb`` reset flips one bit, so a ``STATUS`` read at a field end or a start take shows the
+  old or the new state, never a mix of the two.
+
+The documents now also state the return wait, the front time, the order of capture and send, the end
+of the return phase, the order of the weight writes, the acknowledge of a start on an idle block
+and the effect of short reset pulses.
+
+
+Release 1.0
+===========
 
 Release 1.0 of ``chest`` is commit d5e083e. Its RTL is the frozen RTL of commit 678e01f, and its
 flow is route-08's with the clock-skew repair of the ECO (first run as route-11). The release run,
 route-14, built it from a clean checkout of that commit with ``make signoff
 SIGNOFF_FLAGS=--release`` and gave SIGNOFF PASS with every own check and planted fault as required
-(run record ``route-14-release.rst``). Every figure below comes from that run unless another run is
-named.
-
+(run record ``route-14-release.rst``). Every figure in this section comes from that run unless
+another run is named.
 
 Delivered
-=========
+---------
 
 * The routed block as GDS, with its netlists, SPEF and the ``func`` and ``shift`` SDC, built by
   ``make views`` in ``build/views``.
 * The abstract and the four timing models (late and early at SS and FF), committed in ``views/``
   and compared with the rebuilt ones by sign-off's ``rebuilt`` check.
 * *Nosean-CHEST*, the specification, *Nosean-CHEST interface* and the integration notes, which
-  give the pins, the clock insertion delay, the resets and the usage rule, the supply and the port
-  timing.
+  give the pins, the clock insertion delay, the resets, the supply and the port timing.
 * The reference model, the vectors and the self-checking testbench.
 
-
 Targets and measured figures
-============================
+----------------------------
 
 .. list-table::
    :header-rows: 1
@@ -66,15 +91,12 @@ Targets and measured figures
 DRC, LVS, routing, equivalence, the RTL match, crossings and the gate-level runs are clean. Scan
 shifts through all 16 chains with no mismatch.
 
+Known weaknesses
+----------------
 
-Known weaknesses and the usage rule
-===================================
-
-* ``rst_cfg_n`` must not be asserted alone while a start is pending. A ``clk_cfg`` reset in that
-  window can let the field run with the register defaults or a mix of written and default bits,
-  and the block does not detect it. The recovery is to assert ``rst_bb_n`` with it and then write
-  the configuration and the start again (*Nosean-CHEST interface*, Resets, Usage rule). The
-  testbench run ``cfg_reset_start`` shows what zero-delay simulation can show, not the mix of bits.
+* A ``clk_cfg`` reset while a start was pending could let the field run with the register defaults
+  or a mix of written and default bits. Release 1.0's *Nosean-CHEST interface* kept a master out of
+  that window by a usage rule, which the held configuration above withdraws.
 * The clock skew is met by two threshold swaps of clock cells after routing. Its cause, far-pin
   clock buffers that the tree builder does not balance, stays in the tree stage (run record
   ``route-08-skew.rst``). Figures before route-11 read the routed skew without wire parasitics.
@@ -87,11 +109,8 @@ Known weaknesses and the usage rule
   down by its gap, not written by the timer.
 * Two mutants survive and are argued equivalent, not proved (*Nosean-CHEST*, Verification).
 
-
 Next change
-===========
+-----------
 
-The next change is expected to fix the configuration crossing in the design, so that a
-``clk_cfg`` reset while a start is pending can no longer give the field a configuration that was
-not written, as its own change on the released database. A later change of the flow is expected
-to let the tree builder balance the far clock pins, so that the skew no longer needs the ECO.
+A later change of the flow is expected to let the tree builder balance the far clock pins, so that
+the skew no longer needs the ECO.
