@@ -8,8 +8,10 @@ These notes give the changes made since release 1.0 and the record of release 1.
 Changes since release 1.0
 =========================
 
-Three repairs change the RTL after release 1.0 (commit 95b71bc). The block will be laid out and
-signed off again. Until then the figures in these notes are release 1.0's.
+Three repairs change the RTL after release 1.0 (commit 95b71bc). Its first layout, route-15, did
+not sign off: the spread of clock arrival over the ``clk_bb`` port registers is 46.8 ps at SS
+against 44.45 ps (run record ``route-15-repaired-rtl.rst``). Until a layout of this RTL signs off,
+the figures in these notes are release 1.0's.
 
 * Golay pair. The correlators, the model and the vectors now use the Ga128 and Gb128 of IEEE
   802.11ad-2012, which are A_7 and B_7 read backwards. Release 1.0 correlated with A_7 and B_7

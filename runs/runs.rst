@@ -227,3 +227,14 @@ route-05 to route-09 had 91.8 ps at SS.
      - clean
      - as route-11; skew 70.7 ps at SS, 55.2 ps at FF
      - ``route-14-release.rst``
+   * - route-15
+     - RTL 95b71bc (the three repairs), flow as route-14; ``make signoff`` from a clean checkout
+     - SIGNOFF FAIL: port-register skew 46.8 ps at SS against 44.45 (2 of 772), and the views of
+       release 1.0 compared; every own check and planted fault as required, 3 h 20 min
+     - +10.0 (SS)
+     - 0
+     - +6.6 (FF)
+     - 0
+     - clean
+     - skew 75.9 ps at SS, 57.1 ps at FF
+     - ``route-15-repaired-rtl.rst``

@@ -23,8 +23,23 @@ folder: it built the block to GDS and the views, ran the whole sign-off under th
 (**SIGNOFF PASS**, 30 checks, nothing open) and the own checks with their planted faults, all
 passing, in 6 h 19 min with exit 0 ([run record](runs/route-14-release.rst)). Its figures equal
 route-11's, the first run of this flow's ECO on route-09's routed database, and the committed views
-in [views/](views/) equal the ones it built. Commits after d5e083e add only run records and notes;
-release notes are in [doc/release-notes.rst](doc/release-notes.rst).
+in [views/](views/) equal the ones it built. Release notes are in
+[doc/release-notes.rst](doc/release-notes.rst).
+
+**The RTL has changed since release 1.0** (commit 95b71bc, frozen there): the correlators use the
+Ga128 and Gb128 of IEEE 802.11ad, the register port keeps a held copy of the configuration that a
+`clk_cfg` reset does not clear, and the field state crosses to `clk_cfg` as a code in which each
+change flips one bit. Each repair has a test that fails on release 1.0's RTL (`standard_pair` and
+`cfg_reset_start` in the bench, `make unit-status-check`, and the model's `test_standard_pair`).
+Its layout, route-15 (`make signoff` from a clean checkout, [run record](runs/route-15-repaired-rtl.rst)),
+is **not signed off**: SIGNOFF FAIL on the port-register skew at SS (46.8 ps against 44.45 ps,
+2 of 772 registers, `u_return/beat_first` the latest) and on `rebuilt`, which compared release
+1.0's views (this run's views are now committed). Every other check passed, among them setup
++10.0 ps at SS, hold +6.6 ps at FF, skew 75.9 ps at SS, IR 1.44% and die 32,893 um2, and every
+own check and planted fault as required. The fix is a port-register step in the ECO, not yet
+written. Until a run signs off, the hand-off block is release 1.0's, whose RTL has the three faults.
+No ECO script or patch of release 1.0 falls out of use: the ECO is a stage of the flow and ran in
+route-15 as in route-14.
 
 The block's flow: synthesis, floorplan, scan swap and stitching by placement, a clock tree with the
 clock gates as branch points and the SRAM clocks hung on the register tree, clock buffers for far
@@ -38,10 +53,11 @@ route-11 (the skew repaired in the ECO).
 
 Open and thin points, none of them a failed check:
 
-- A `clk_cfg` reset while a start is pending can let the field run with the register defaults or
-  a mix of written and default bits. The interface specification forbids it by a usage rule with
-  a recovery (Resets); the fix in the design is the next change. The bench run `cfg_reset_start`
-  shows what zero-delay simulation can show.
+- route-15's port-register skew at SS is 46.8 ps against 44.45 ps (see above).
+- No run reads `STATUS` between the two arrivals of the status bits at a take, because the port
+  holds a start write until the take has crossed back; `unit-status-check` covers field ends.
+  `standard_pair` checks taps and protocol only (its weights do not depend on Rn), and the
+  `cfg_reset_start` sweep is zero-delay, so a mix of bits cannot appear in it.
 - The clock skew is repaired by threshold swaps after routing. Its cause, far-pin clock buffers
   placed after the tree, stays in the tree stage (run record `route-08-skew.rst`).
 - Hold at FF is +5.9 ps at worst, on top of the 8 ps hold uncertainty, on a path from the port
@@ -55,7 +71,8 @@ Open and thin points, none of them a failed check:
 - Liberty models: the model writer keeps only the latest path; the early models for hold are made
   from them by moving each output's clock-to-output down by its gap (see the integration notes).
 
-The figures below come from route-14, the release run, unless the row names another run.
+The figures below are release 1.0's and come from route-14, its release run, unless the row
+names another run. route-15's are in its run record.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
@@ -113,7 +130,9 @@ The test command, which CI runs from `.ci/run`:
 
     make -j2 ci
 
-It runs the model's own tests and the vector check, `signoff run signoff/chest.toml --only
+It runs the model's own tests with their two planted mistakes (segments 1 to 6, and the Golay pair
+time-reversed, each of which must fail) and the vector check, the unit run of the status crossing
+with unequal wire delays (`make unit-status-check`), `signoff run signoff/chest.toml --only
 lock,design,bench,coverage,mutants`, the four-state check of the RTL and its planted fault, the flow through detailed placement with its checks (no unconstrained
 endpoint, no SDC object that matches nothing, legal macros, every supply pin connected, the floorplan
 and scan rules), `signoff run --early` on the placed database, and the floorplan check on a copy of
