@@ -334,6 +334,115 @@ for {set round 0} {$round < 60} {incr round} {
 lassign [slow_spread] earliest latest
 utl::info FLW 986 [format "skew after: %.1f ps at the slow corner" [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
 
+# Port registers: the specification holds every clk_bb register on a path
+# from or to a data port within 5% of the period of the clock's mean
+# arrival at its registers, at every corner, since the port budgets count
+# from that mean. A port register is one whose worst setup or hold path
+# starts at a port, or which starts the worst path to an output port; the
+# scan ports are left out, being held or unread in the functional mode.
+# While a port register lies more than port_skew_target from the mean at
+# the slow or the fast corner, the nearest clock cell ahead of the one
+# furthest out whose swap one flavour faster (it is late) or slower (it is
+# early) narrows the furthest deviation at both corners is swapped, so
+# that as few other registers move as can be. A swap is kept only if
+# setup at the slow corner and hold at the fast corner stay at their
+# floors, the register skew stays within skew_target or its present
+# value, and the clock pins it drives stay under the clock slew bound.
+# The step runs before the setup and hold steps, which then repair what
+# the moved clock leaves under their margins and the hold target. The
+# target leaves 4.45 ps of the 44.45 ps limit for the difference between
+# this extraction and sign-off's.
+set port_skew_target 40.0
+
+proc port_register_pins {} {
+    set ports {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {![string match scan_* $name]} { dict set ports $name 1 }
+    }
+    set clock_pins {}
+    foreach sink $::skew_sinks {
+        lassign $sink vertex edge name
+        dict set clock_pins [file dirname $name] $name
+    }
+    set found {}
+    foreach side {max min} {
+        foreach end [find_timing_paths -path_delay $side -scenes slow -group_path_count 10000000] {
+            set end_name [get_full_name [$end pin]]
+            set start_name [get_full_name [get_property $end startpoint]]
+            set from_port [dict exists $ports $start_name]
+            set to_port [dict exists $ports $end_name]
+            if {$from_port == $to_port} continue
+            set inst [file dirname [expr {$from_port ? $end_name : $start_name}]]
+            if {[dict exists $clock_pins $inst]} { dict set found [dict get $clock_pins $inst] 1 }
+        }
+    }
+    return [dict keys $found]
+}
+
+# The furthest deviation from the mean over the port registers at either
+# corner, as {deviation signed_deviation corner pin}
+proc port_deviation {} {
+    sta::worst_slack_cmd max
+    set worst {0.0 0.0 "" ""}
+    foreach corner {slow fast} {
+        set mean [mean_clock_arrival clk_bb $corner]
+        foreach name $::port_pins {
+            set vertex [lindex [[sta::find_pin $name] vertices] 0]
+            set edge [::clock_arrival::active_edge $vertex]
+            set time [sta::time_sta_ui [dict get [dict get [::clock_arrival::at_vertex $vertex $edge] clk_bb] $corner]]
+            set off [expr {$time - $mean}]
+            if {abs($off) > [lindex $worst 0]} { set worst [list [expr {abs($off)}] $off $corner $name] }
+        }
+    }
+    return $worst
+}
+
+set port_pins [port_register_pins]
+set port_before [port_deviation]
+utl::info FLW 988 [format "port registers: %d on clk_bb, furthest %.1f ps from the mean at the %s corner (%s)" \
+    [llength $port_pins] [lindex $port_before 1] [lindex $port_before 2] [lindex $port_before 3]]
+set port_swaps 0
+for {set round 0} {$round < 40} {incr round} {
+    lassign [port_deviation] before signed corner name
+    if {$before <= $port_skew_target} break
+    set step [expr {$signed > 0 ? 1 : -1}]
+    set setup_floor [expr {min([end_slack [worst_end max slow]], $setup_margin)}]
+    set hold_floor [expr {min([end_slack [worst_end min fast]], $hold_margin)}]
+    lassign [slow_spread] low high
+    set spread_bound [expr {max($skew_target, [lindex $high 0] - [lindex $low 0])}]
+    set best ""
+    foreach inst [clock_cells $name] {
+        set next [flavour_master [$inst getMaster] $step]
+        if {$next eq ""} continue
+        set old [$inst getMaster]
+        $inst swapMaster $next
+        set gain [expr {$before - [lindex [port_deviation] 0]}]
+        set ok [expr {$gain > 0.0}]
+        if {$ok} {
+            lassign [slow_spread] low high
+            set ok [expr {[end_slack [worst_end max slow]] >= $setup_floor
+                && [end_slack [worst_end min fast]] >= $hold_floor
+                && [lindex $high 0] - [lindex $low 0] <= $spread_bound
+                && [driven_clock_slew $inst] <= $clock_slew_bound}]
+        }
+        $inst swapMaster $old
+        if {$ok} {
+            set best [list $inst $next $gain]
+            break
+        }
+    }
+    if {$best eq ""} {
+        utl::warn FLW 926 [format "port registers: no threshold swap narrows %.1f ps at %s (%s corner)" $before $name $corner]
+        break
+    }
+    swap [lindex $best 0] [lindex $best 1] [format "port register %.1f ps at %s" $signed $name]
+    incr port_swaps
+}
+set port_after [port_deviation]
+utl::info FLW 989 [format "port registers: %d swaps, furthest %.1f ps from the mean at the %s corner (%s)" \
+    $port_swaps [lindex $port_after 1] [lindex $port_after 2] [lindex $port_after 3]]
+
 # Setup: on the worst path at the slow corner, the data cell whose swap to
 # the next faster flavour gains most is swapped, until the margin is met.
 for {set round 0} {$round < 200} {incr round} {
@@ -361,7 +470,9 @@ for {set round 0} {$round < 200} {incr round} {
 # gain among these is taken: a data cell one flavour slower, a cell of the
 # capture clock path from the register's clock gate down one flavour
 # faster, or the capturing register one flavour either way; a swap that
-# takes setup at the slow corner below its margin is not taken.
+# takes setup at the slow corner below its margin, or a clock swap that
+# widens the register skew or the port registers' deviation past its
+# target or present value, is not taken.
 proc capture_cells {end} {
     set cells {}
     set clock_path [$end target_clk_path]
@@ -394,6 +505,7 @@ for {set round 0} {$round < 200} {incr round} {
     set best ""
     lassign [slow_spread] low high
     set spread_bound [expr {max($skew_target, [lindex $high 0] - [lindex $low 0])}]
+    set port_bound [expr {max($port_skew_target, [lindex [port_deviation] 0])}]
     foreach candidate $candidates {
         lassign $candidate inst step kind
         if {$step < 0 && $inst in $slew_drivers} continue
@@ -404,12 +516,14 @@ for {set round 0} {$round < 200} {incr round} {
         set gain [expr {[end_slack [worst_end min fast]] - $before}]
         set setup [end_slack [worst_end max slow]]
         set spread 0.0
+        set port 0.0
         if {$kind eq "clock"} {
             lassign [slow_spread] low high
             set spread [expr {[lindex $high 0] - [lindex $low 0]}]
+            set port [lindex [port_deviation] 0]
         }
         $inst swapMaster $old
-        if {$setup < $setup_margin || $spread > $spread_bound} continue
+        if {$setup < $setup_margin || $spread > $spread_bound || $port > $port_bound} continue
         if {$best eq "" || $gain > [lindex $best 2]} { set best [list $inst $next $gain] }
     }
     if {$best eq "" || [lindex $best 2] <= 0.0} {
@@ -528,5 +642,8 @@ utl::info FLW 987 [format "skew at the end: %.1f ps at the slow corner, %.1f ps 
     [lindex $latest 0] [lindex $latest 1]]
 set slow_pins [slow_clock_pins $block $clock_slew_bound]
 set slew_pins [slow_input_pins $block $slew_bound]
+set port_after [port_deviation]
+utl::info FLW 927 [format "port registers at the end: furthest %.1f ps from the mean at the %s corner (%s)" \
+    [lindex $port_after 1] [lindex $port_after 2] [lindex $port_after 3]]
 utl::info FLW 963 "after: [llength [unbuffered_scan_ports $block]] scan ports without a buffer, [llength $slow_pins] clock pins over $clock_slew_bound ps at the slow corner, [llength $slew_pins] input pins over $slew_bound ps"
 utl::info FLW 964 "eco: done"
