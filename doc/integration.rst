@@ -2,17 +2,12 @@
 Nosean-CHEST integration notes
 ==============================
 
-Nosean-CHEST is delivered as one flat hard macro, ``chest``, 228.067 x 144.162 um, with its pins on
+Nosean-CHEST is delivered as one flat hard macro, ``chest``, 228.119 x 144.194 um, with its pins on
 M4 (east and west) and M5 (north and south) and its supply on M9 straps. These notes list what the
 chip around it must provide, and the views it is timed and placed with. Port timing and protocols
 are specified in *Nosean-CHEST interface*. Figures name the run that measured them. The block is
-signed off on route-11's database; release 1.0's release run (route-14, commit d5e083e) rebuilt it
-from a clean checkout with the same sign-off figures and with views equal to the committed ones.
-
-The RTL has changed since release 1.0 by three repairs (*Nosean-CHEST release notes*, Changes since
-release 1.0), and the block will be laid out again. The behaviour at the ports described here is
-that of the repaired RTL. The layout, the views and the measured figures are release 1.0's until the
-new layout is signed off.
+signed off on route-16's database (the RTL of commit 95b71bc, with the three repairs listed in
+*Nosean-CHEST release notes*, Changes since release 1.0), and the committed views are route-16's.
 
 
 Pins
@@ -30,10 +25,10 @@ edges, y on the east and west edges).
      - from, to (um)
    * - ``cap_valid``, ``cap_first``, ``cap_data[63:0]``, ``cap_ready``
      - west, M4
-     - 47.5 to 96.4
+     - 47.5 to 96.6
    * - ``eq_rd_req``, ``eq_rd_addr[8:0]``, ``eq_rd_valid``, ``eq_wt_valid``, ``eq_rd_data[127:0]``
      - east, M4
-     - 3.3 to 140.6
+     - 3.3 to 140.8
    * - ``fft_tx_valid``, ``fft_tx_first``, ``fft_tx_data[127:0]``, ``fft_tx_ready``
      - north, M5
      - 64.4 to 90.2
@@ -46,7 +41,7 @@ edges, y on the east and west edges).
    * - ``clk_cfg``, ``rst_cfg_n``, ``cfg_req``, ``cfg_we``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``,
        ``cfg_ack``, ``cfg_rdata[31:0]``
      - south, M5
-     - 57.9 to 95.4
+     - 57.9 to 95.5
    * - ``clk_bb``
      - south, M5
      - 99.2
@@ -55,10 +50,10 @@ edges, y on the east and west edges).
      - 101.7 to 126.3
    * - ``rst_bb_n``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - south, M5
-     - 130.6 to 146.1
+     - 130.6 to 146.2
    * - ``VDD``, ``VSS``
      - top, M9
-     - 21 vertical straps each, 1.6 um wide, 2.151 to 141.759 in y
+     - 21 vertical straps each, 1.6 um wide, 2.151 to 142.029 in y
 
 M1 to M8 are blocked over the whole block. M9 carries only the supply straps and is left open
 between them.
@@ -69,9 +64,10 @@ Clocks
 
 * ``clk_bb`` (889 ps) and ``clk_cfg`` (5.0 ns, asynchronous to ``clk_bb``) enter on the south edge.
   There is no divided or generated clock inside the block.
-* The port budgets count from the mean clock arrival at the block's port registers, so the chip
-  clock must be balanced to that insertion delay. Sign-off measured it, with the SDC's BUFx4 driver
-  on the clock pin, as follows (route-11):
+* The port budgets count from the mean clock arrival at the block's registers, so the chip clock
+  must be balanced to that insertion delay, and sign-off holds every port register within 5% of
+  the period of it. Sign-off measured the mean, with the SDC's BUFx4 driver on the clock pin, as
+  follows (route-16); the port registers are those on paths from or to a data port:
 
   .. list-table::
      :header-rows: 1
@@ -82,19 +78,21 @@ Clocks
        - TT
        - FF
      * - ``clk_bb``
-       - 773
-       - 354 ps
-       - 266 ps
-       - 218 ps
+       - 772
+       - 351.6 ps
+       - 263.8 ps
+       - 215.8 ps
      * - ``clk_cfg``
        - 44
-       - 74 ps
-       - 55 ps
-       - 45 ps
+       - 85.1 ps
+       - 63.8 ps
+       - 52.3 ps
 
-* Over every register and SRAM clock pin, ``clk_bb`` arrives between 316.9 and 387.6 ps at SS
-  (skew 70.7 ps) and between 190.3 and 245.4 ps at FF (skew 55.2 ps), on the same parasitics and
-  driver as sign-off (``make flow-clock-check``, route-11). Run record ``route-08-skew.rst`` gives
+* The ``clk_bb`` port registers lie within 36.1 ps of the mean at SS, 31.1 ps at TT and 29.1 ps at
+  FF, against 44.45 ps (route-16).
+* Over every register and SRAM clock pin, ``clk_bb`` arrives between 322.5 and 398.4 ps at SS
+  (skew 75.9 ps) and between 191.8 and 246.9 ps at FF (skew 55.1 ps), on the same parasitics and
+  driver as sign-off (``make flow-clock-check``, route-16). Run record ``route-08-skew.rst`` gives
   what set the skew before the ECO narrowed it.
 * The Liberty models carry the latency in their clock-to-output arcs and setup and hold
   constraints. They were written without a driving cell on the clock pin, so the chip's own clock
@@ -194,7 +192,7 @@ Scan
 * The reset synchronizers are off the chains. Hold ``rst_bb_n`` and ``rst_cfg_n`` high while
   shifting.
 * Chains 0 to 14 are on ``clk_bb`` with 1,091 or 1,092 flops each, and chain 15 is on ``clk_cfg``
-  with 81 (16,453 scan flops, route-02). Each flop's scan path goes from QN to the next SI, so a
+  with 107 (16,479 scan flops, route-15). Each flop's scan path goes from QN to the next SI, so a
   chain inverts at every stage and its output is the input delayed by its length, inverted when
   the length is odd.
 * Sign-off covers ``func`` and ``shift``. There is no separate capture mode.
@@ -206,11 +204,12 @@ Power
 * VDD and VSS are the vertical M9 straps, 1.6 um wide, 21 of each net, one of each every 10.8 um
   with 5.4 um between them. M8 and M9 carry power only. The chip's grid should join every strap
   along its length, since the block's drop is measured with each strap fed over its whole pin.
-* At the workload's power (78.7 mW at TT, route-11) the static drop from the M9 pins to the
-  cells is 1.38% of VDD (9.66 mV, at the tap SRAM ``u_tap_ram_p1``) and 1.16% on VSS (8.14 mV).
+* At the workload's power (78.7 mW at TT, route-16) the static drop from the M9 pins to the
+  cells is 1.44% of VDD (10.1 mV, at the tap SRAM ``u_tap_ram_p1``) and 1.84% on VSS (12.9 mV, in
+  the weight store's read registers at the east edge).
 * The drops of the levels add. Where the chip budgets 2% per rail from its bumps to the cells,
-  the chip's grid above the block may take 0.62% on VDD and 0.84% on VSS at most. Where the
-  chip's budget is its own, the block's 1.38% and 1.16% must be added to the chip's drop at the
+  the chip's grid above the block may take 0.56% on VDD and 0.16% on VSS at most. Where the
+  chip's budget is its own, the block's 1.44% and 1.84% must be added to the chip's drop at the
   block's straps.
 * The analysis assumes 1.5 mW per fakeram_256x64, 2.5 mW per fakeram_256x128 and 1.0 mW per
   fakeregfile_128x64, because the kit's SRAM views carry no power.
@@ -220,9 +219,9 @@ Views
 =====
 
 The released abstract and timing models are committed in ``views/``, generated by ``make views``
-from route-11's final database. Every ``make signoff`` builds all the views again in
+from route-16's final database. Every ``make signoff`` builds all the views again in
 ``build/views``, and sign-off's ``rebuilt`` check requires the committed ones to agree with them
-(route-11). The GDS, netlists, SPEF and SDC files are built by the same target and are not
+(route-16). The GDS, netlists, SPEF and SDC files are built by the same target and are not
 committed.
 
 .. list-table::
@@ -262,7 +261,7 @@ clock uncertainty, so the chip applies its own. Read both models at each corner,
 with ``read_liberty -max`` and the early model with ``read_liberty -min``. The early model is the
 late model with each output's clock-to-output tables moved down by the gap between its latest and
 earliest arrival at that corner, rise and fall apart, read without derates. The largest gap is
-33.2 ps at SS and 18.7 ps at FF, both at ``cap_ready`` (route-11). Nine constant outputs have no
+33.3 ps at SS and 19.5 ps at FF, both at ``cap_ready`` (route-16). Nine constant outputs have no
 clock-to-output arc. The input constraints are the same in both models. ``make views`` checks that
 the views read back, that both SDC files read on the netlist and hold ``scan_en`` at their mode's
 value, and that the early models have the late models' arcs and no value later than them.
@@ -276,12 +275,12 @@ Port timing
 ===========
 
 The port budgets are in *Nosean-CHEST interface*, Ports. Each is the delay outside the block,
-counted from the mean clock arrival at the port registers above, with a minimum of 0 on every input
+counted from the mean clock arrival at the registers above, with a minimum of 0 on every input
 and output. Every input is driven by a BUFx4_ASAP7_75t_R and every output loads 10 fF in the
 block's analysis.
 
 Hold from the ports rests on that minimum of 0. The smallest hold slacks of port-started paths in
-``func`` are (route-11):
+``func`` are (route-16):
 
 .. list-table::
    :header-rows: 1
@@ -290,20 +289,22 @@ Hold from the ports rests on that minimum of 0. The smallest hold slacks of port
      - hold slack
      - path
    * - SS
-     - +25.2 ps or more
-     - every hold path at SS has at least +25.2 ps
+     - +7.7 ps
+     - ``thru_in_valid`` to ``u_thru/thru_out_valid``
    * - TT
-     - +15.8 ps
-     - ``scan_in[15]`` to ``u_cfg/wdata_reg[1]``
+     - +16.5 ps
+     - ``thru_in_valid`` to ``u_thru/thru_out_valid``
    * - FF
-     - +5.9 ps
-     - ``thru_in_data[239]`` to ``u_thru/g_data[7].data_reg[15]``
+     - +7.2 ps
+     - ``scan_in[15]`` to ``u_cfg/req_reg`` (scan-in pin); from a functional input +10.2 ps,
+       ``cfg_wdata[2]`` to ``u_cfg/wdata_reg[2]``
 
-These are after the 8 ps hold uncertainty. The through-bus inputs are the tightest at FF, so the
-decoder's ``thru_in_data`` must not change before the block's mean ``clk_bb`` arrival at its port
-registers after each edge. At the chip the margin is set by the real drivers and wires. Between the block's
-own registers and macros the worst hold at FF is +7.4 ps, at the tap SRAM's ``wen_in``, on the
-flow's extraction (the ECO's report in route-11).
+These are after the 8 ps hold uncertainty. The through-bus valid is the tightest functional input
+at SS and TT, and the through-bus data reach +12.0 ps at FF, so the decoder's ``thru_in_valid`` and
+``thru_in_data`` must not change before the block's mean ``clk_bb`` arrival after each edge. At the
+chip the margin is set by the real drivers and wires. Between the block's own registers and macros
+the worst hold at FF is +6.6 ps in sign-off, from ``u_seq/return_start`` to the scan-in pin of
+``u_lane[1].u_weight_lane/u_config/g_slice[0].slice_q[19]``.
 
 
 Not checked
@@ -315,5 +316,5 @@ Not checked
 * No gate-level four-state simulation was run. The four-state check runs on the RTL.
 * The block's timing inside a flat chip analysis was not run. Hold inside a block reads a few
   picoseconds worse there than alone, so the block's ECO takes its register and macro endpoints
-  towards 10 ps of hold at FF. Seven endpoints stay between 6.9 and 9.8 ps on the flow's
-  extraction, six of them on the port-started paths above.
+  towards 10 ps of hold at FF. Four endpoints, all scan-in pins, stay between 6.6 and 8.6 ps on
+  the flow's extraction (route-16), one of them (``u_cfg/req_reg``) on a port-started path.

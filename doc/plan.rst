@@ -775,7 +775,14 @@ takes the same cell of another flavour (R, L, SL), whose layout differs only in 
 so no cell moves and no wire changes. For the skew, the clock cells ahead of the latest pin go one
 flavour faster, or those ahead of the earliest pin one flavour slower, whichever narrows the spread
 most, as long as setup keeps its margin and the clock pins stay under the clock slew bound; the
-hold swaps of capture clock cells must then keep the spread within that bound. The
+hold swaps of capture clock cells must then keep the spread within that bound. The port budgets
+count from the mean ``clk_bb`` arrival at the registers, and the specification holds every register
+on a path from or to a data port within 5% of the period (44.45 ps) of that mean at each corner; so
+while such a register lies more than 40 ps from the mean at SS or FF, the nearest clock cell ahead
+of it whose swap narrows the deviation goes one flavour faster (the register is late) or slower (it
+is early), under the same guards and the hold margin. A port register is one whose worst setup or
+hold path starts at a data port, or which starts the worst path to an output; the hold swaps of
+capture clock cells must not widen that deviation either. The
 driver of a net with an input over 97% of the Liberty's 320 ps slew limit at SS goes one flavour
 faster first. A hold swap is kept only if setup keeps its margin, and it never slows such a
 driver again. For hold, the swaps may make the capture clock's

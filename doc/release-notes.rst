@@ -8,10 +8,20 @@ These notes give the changes made since release 1.0 and the record of release 1.
 Changes since release 1.0
 =========================
 
-Three repairs change the RTL after release 1.0 (commit 95b71bc). Its first layout, route-15, did
-not sign off: the spread of clock arrival over the ``clk_bb`` port registers is 46.8 ps at SS
-against 44.45 ps (run record ``route-15-repaired-rtl.rst``). Until a layout of this RTL signs off,
-the figures in these notes are release 1.0's.
+Three repairs change the RTL after release 1.0 (commit 95b71bc). Its layout, route-16, is signed
+off: route-15's routed database (``make signoff`` from a clean checkout of 95b71bc) taken through
+the ECO of commit 7498cfe, whose new step holds the ``clk_bb`` port registers within 40 ps of the
+registers' mean clock arrival, gave SIGNOFF PASS with every own check and planted fault as
+required (run records ``route-15-repaired-rtl.rst`` and ``route-16-port-registers.rst``). The
+views in ``views/`` are route-16's. The figures in the section on release 1.0 below are release
+1.0's.
+
+* Layout. The die is 228.119 x 144.194 um (32,893 um2), since the floorplan follows the
+  synthesized area, and the pins and supply straps moved with it (*Nosean-CHEST integration
+  notes*, Pins). Chain 15 has 107 flops (16,479
+  scan flops), the 26 more being the held configuration. Setup +10.1 ps at SS, hold +6.6 ps at
+  FF, ``clk_bb`` skew 75.9 ps at SS, port registers within 36.1 ps of the mean at SS, static IR
+  drop 1.44% on VDD and 1.84% on VSS, 78.7 mW at TT (route-16).
 
 * Golay pair. The correlators, the model and the vectors now use the Ga128 and Gb128 of IEEE
   802.11ad-2012, which are A_7 and B_7 read backwards. Release 1.0 correlated with A_7 and B_7

@@ -238,3 +238,15 @@ route-05 to route-09 had 91.8 ps at SS.
      - clean
      - skew 75.9 ps at SS, 57.1 ps at FF
      - ``route-15-repaired-rtl.rst``
+   * - route-16
+     - route-15's routed database through the ECO of 7498cfe (port-register step), fill and finish;
+       ``make signoff-checks`` at 3b4d319
+     - SIGNOFF PASS, 29 checks; every own check and planted fault as required; port-register skew
+       36.1 ps at SS; ``runs/signoff.csv`` written
+     - +10.1 (SS)
+     - 0
+     - +6.6 (FF)
+     - 0
+     - clean
+     - skew 75.9 ps at SS, 55.1 ps at FF
+     - ``route-16-port-registers.rst``

@@ -8,7 +8,7 @@ unbiased MMSE weights in two weight lanes. The equalizer reads one 104-bit weigh
 block is one flat ASAP7 partition, top module `chest`, built for 889 ps (1.125 GHz) at SS with eight
 SRAM macros.
 
-![Routed layout of route-06, whose placement and wiring route-11 keeps (M2 to M7): capture SRAM pairs in the west corners, tap SRAMs at the north centre, weight SRAMs on the east edge, the through-bus in the middle column](runs/chest_route.png)
+![Routed layout of route-16 (M2 to M7): capture SRAM pairs in the west corners, tap SRAMs at the north centre, weight SRAMs on the east edge, the through-bus in the middle column](runs/chest_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table in
@@ -17,52 +17,56 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-**Release 1.0 is commit d5e083e** (RTL frozen at commit 678e01f). Its release run, route-14, is
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit with an empty build
-folder: it built the block to GDS and the views, ran the whole sign-off under the release bars
-(**SIGNOFF PASS**, 30 checks, nothing open) and the own checks with their planted faults, all
-passing, in 6 h 19 min with exit 0 ([run record](runs/route-14-release.rst)). Its figures equal
-route-11's, the first run of this flow's ECO on route-09's routed database, and the committed views
-in [views/](views/) equal the ones it built. Release notes are in
-[doc/release-notes.rst](doc/release-notes.rst).
+**The signed-off block is route-16, at commit 3b4d319** (RTL frozen at commit 95b71bc). Its
+sign-off, `make signoff-checks` on route-16's final database, gave **SIGNOFF PASS** (29 checks,
+nothing open) and every own check and planted fault as required ([run record](runs/route-16-port-registers.rst)).
+Route-16 is route-15's routed database (`make signoff` from a clean checkout of 95b71bc,
+[run record](runs/route-15-repaired-rtl.rst)) taken through the ECO, fill and finish of commit
+7498cfe, which adds the port-register step to the ECO; the flow up to detailed routing is the same
+in both commits. The committed views in [views/](views/) are route-16's and equal the ones its
+sign-off rebuilt, and [runs/signoff.csv](runs/signoff.csv) holds its figures.
 
-**The RTL has changed since release 1.0** (commit 95b71bc, frozen there): the correlators use the
-Ga128 and Gb128 of IEEE 802.11ad, the register port keeps a held copy of the configuration that a
-`clk_cfg` reset does not clear, and the field state crosses to `clk_cfg` as a code in which each
-change flips one bit. Each repair has a test that fails on release 1.0's RTL (`standard_pair` and
+The RTL of 95b71bc repairs three faults of release 1.0: the correlators use the Ga128 and Gb128 of
+IEEE 802.11ad, the register port keeps a held copy of the configuration that a `clk_cfg` reset
+does not clear, and the field state crosses to `clk_cfg` as a code in which each change flips one
+bit. Each repair has a test that fails on release 1.0's RTL (`standard_pair` and
 `cfg_reset_start` in the bench, `make unit-status-check`, and the model's `test_standard_pair`).
-Its layout, route-15 (`make signoff` from a clean checkout, [run record](runs/route-15-repaired-rtl.rst)),
-is **not signed off**: SIGNOFF FAIL on the port-register skew at SS (46.8 ps against 44.45 ps,
-2 of 772 registers, `u_return/beat_first` the latest) and on `rebuilt`, which compared release
-1.0's views (this run's views are now committed). Every other check passed, among them setup
-+10.0 ps at SS, hold +6.6 ps at FF, skew 75.9 ps at SS, IR 1.44% and die 32,893 um2, and every
-own check and planted fault as required. The fix is a port-register step in the ECO, not yet
-written. Until a run signs off, the hand-off block is release 1.0's, whose RTL has the three faults.
+
+Release 1.0 is commit d5e083e (RTL 678e01f, release run route-14, [run record](runs/route-14-release.rst));
+its RTL has the three faults. Release notes are in [doc/release-notes.rst](doc/release-notes.rst).
 No ECO script or patch of release 1.0 falls out of use: the ECO is a stage of the flow and ran in
-route-15 as in route-14.
+route-16 as in route-14, with one step more.
 
 The block's flow: synthesis, floorplan, scan swap and stitching by placement, a clock tree with the
 clock gates as branch points and the SRAM clocks hung on the register tree, clock buffers for far
 clock pins after the tree, global and detailed routing, then a threshold-swap ECO that narrows the
 clock skew, repairs slew and takes every register and macro endpoint to 10 ps of hold at FF, fill
-and GDS. The misses on the way and how they closed are in the run records: route-04 (setup and
+and GDS; before the setup and hold swaps, the ECO also holds every `clk_bb` port register within
+40 ps of the registers' mean clock arrival. The misses on the way and how they closed are in the run records: route-04 (setup and
 hold by threshold swaps), route-05 and route-06 (scan-port buffers and clock slew), route-08 (hold
 margin for flat timing at the chip), signoff-02 (the outline goal), `route-08-skew.rst` (the clock
-check read routed skew without wires; route-05 to route-09 had 91.8 ps at SS against 80) and
-route-11 (the skew repaired in the ECO).
+check read routed skew without wires; route-05 to route-09 had 91.8 ps at SS against 80),
+route-11 (the skew repaired in the ECO) and route-16 (the port-register skew, 46.8 ps at SS on
+route-15).
 
 Open and thin points, none of them a failed check:
 
-- route-15's port-register skew at SS is 46.8 ps against 44.45 ps (see above).
 - No run reads `STATUS` between the two arrivals of the status bits at a take, because the port
   holds a start write until the take has crossed back; `unit-status-check` covers field ends.
   `standard_pair` checks taps and protocol only (its weights do not depend on Rn), and the
   `cfg_reset_start` sweep is zero-delay, so a mix of bits cannot appear in it.
 - The clock skew is repaired by threshold swaps after routing. Its cause, far-pin clock buffers
   placed after the tree, stays in the tree stage (run record `route-08-skew.rst`).
-- Hold at FF is +5.9 ps at worst, on top of the 8 ps hold uncertainty, on a path from the port
-  `thru_in_data[239]`, timed against the port budget's minimum of 0. Between the block's own
-  registers and macros the worst is +7.4 ps on the flow's extraction.
+- Hold at FF is +6.6 ps at worst, on top of the 8 ps hold uncertainty, on the scan-in pin of
+  `u_lane[1].u_weight_lane/u_config/g_slice[0].slice_q[19]`. From the ports the worst is +7.2 ps at
+  FF (`scan_in[15]`) and +7.7 ps at SS (`thru_in_valid`), timed against the port budget's minimum
+  of 0. The ECO left four register endpoints, all scan-in pins, between 6.6 and 8.6 ps of hold at
+  FF against its 10 ps target for flat timing at the chip.
+- The ECO's port-register step finds 746 port registers where sign-off counts 772. It reads the
+  worst path of each endpoint at SS only, and sign-off each corner apart; the 26 were not traced.
+  Sign-off's spread over its 772 is 36.1 ps at SS against 44.45.
+- route-16 was signed off with `make signoff-checks` on route-15's routed database; no single
+  `make signoff` from a clean checkout of 3b4d319 has run.
 - The window of review finding A7 does not occur with two lanes, so no run can show
   `eq_wt_valid` falling at an uncounted first write; the `backpressure` run reads across the first
   weight write.
@@ -71,36 +75,37 @@ Open and thin points, none of them a failed check:
 - Liberty models: the model writer keeps only the latest path; the early models for hold are made
   from them by moving each output's clock-to-output down by its gap (see the integration notes).
 
-The figures below are release 1.0's and come from route-14, its release run, unless the row
-names another run. route-15's are in its run record.
+The figures below come from route-16's sign-off unless the row names another run. Release 1.0's
+are in its [run record](runs/route-14-release.rst).
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| weight cycles, first returned bin to last weight write, stalls excluded | at most 4,300 | 4,190 | route-14 sign-off, bench `workload` | met |
-| die area (outline at 54% and 1.6:1) | at most 32,900 um2 | 32,878.6 um2 (228.07 x 144.16 um) | route-14 sign-off, `goals` | met |
-| bench runs on RTL | every run passes, under 40 s | 12 of 12 pass | route-14 sign-off | met |
-| bench runs on the synthesized and routed netlists | every run from three random starts and all ones | 24 of 24 pass | route-14 sign-off | met |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 (two survivors argued equivalent in the specification, Verification) | route-14 sign-off, and in CI | met |
-| line and branch coverage | 90% | 99.8% of lines, 99.3% of branches | route-14 sign-off, and in CI | met |
-| setup and hold in `func` and `shift` at SS, TT and FF, with OCV | no violation | setup +10.1 ps at SS, hold +5.9 ps at FF (both modes); `shift` setup +575.1 ps, recovery +502.5 ps | route-14 sign-off | met |
-| `clk_bb` skew, every register and SRAM clock pin | at most 80 ps | 70.7 ps at SS, 55.2 ps at FF, extracted (`make flow-clock-check`) | route-14 | met |
-| `clk_bb` flops behind clock gates | at least 85% | 98.1% (16,056 of 16,375 behind 628 gates) | route-14, `make flow-clock-check` | met |
-| SLVT share of cells | at most 25% | 0.4% (360 of 86,435) | route-14, `make flow-clock-check` | met |
-| clock-pin slew at TT | at most 60 ps | 26.1 ps worst | route-14 sign-off | met |
-| slew at SS | at most 320 ps | 309.7 ps worst | route-14 sign-off | met |
-| a buffer on every digital port | every port | every port | route-14 sign-off | met |
-| static IR drop per rail | at most 2% | 1.38% VDD, 1.16% VSS | route-14 sign-off | met |
-| workload power | recorded | 78.7 mW at TT | route-14 sign-off | recorded |
-| scan shift through every chain | passes | 16 chains, 21,568 bits compared, no mismatch | route-14, `make scan-check` | met |
-| released views equal the rebuilt ones | equal, Liberty within 1% | LEF and the four models | route-14 sign-off, `rebuilt` | met |
-| `make signoff` from a clean checkout | passes | exit 0, SIGNOFF PASS (30 checks under `--release`), every own check and planted fault as required, 6 h 19 min | route-14 (release run of d5e083e) | met |
+| weight cycles, first returned bin to last weight write, stalls excluded | at most 4,300 | 4,190 | route-16 sign-off, bench `workload` | met |
+| die area (outline at 54% and 1.6:1) | at most 32,900 um2 | 32,893.4 um2 (228.119 x 144.194 um) | route-16 sign-off, `goals` | met |
+| bench runs on RTL | every run passes, under 40 s | 12 of 12 pass | route-16 sign-off | met |
+| bench runs on the synthesized and routed netlists | every run from three random starts and all ones | 24 of 24 pass | route-16 sign-off | met |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 20 of 20 (two survivors argued equivalent in the specification, Verification) | route-16 sign-off, and in CI | met |
+| line and branch coverage | 90% | 99.8% of lines, 99.3% of branches | route-16 sign-off, and in CI | met |
+| setup and hold in `func` and `shift` at SS, TT and FF, with OCV | no violation | setup +10.1 ps at SS, hold +6.6 ps at FF (both modes); `shift` setup +586.9 ps, recovery +502.4 ps | route-16 sign-off | met |
+| `clk_bb` port registers within 5% of the period of the mean arrival | at most 44.45 ps | 36.1 ps at SS, 31.1 ps at TT, 29.1 ps at FF (772 registers) | route-16 sign-off, `clocks` | met |
+| `clk_bb` skew, every register and SRAM clock pin | at most 80 ps | 75.9 ps at SS, 55.1 ps at FF, extracted (`make flow-clock-check`) | route-16 | met |
+| `clk_bb` flops behind clock gates | at least 85% | 98.1% (16,056 of 16,375 behind 628 gates) | route-16, `make flow-clock-check` | met |
+| SLVT share of cells | at most 25% | 0.4% (367 of 86,713) | route-16, `make flow-clock-check` | met |
+| clock-pin slew at TT | at most 60 ps | 36.0 ps worst | route-16 sign-off | met |
+| slew at SS | at most 320 ps | 302.3 ps worst | route-16 sign-off | met |
+| a buffer on every digital port | every port | every port | route-16 sign-off | met |
+| static IR drop per rail | at most 2% | 1.44% VDD, 1.84% VSS | route-16 sign-off | met |
+| workload power | recorded | 78.7 mW at TT | route-16 sign-off | recorded |
+| scan shift through every chain | passes | 16 chains, 21,568 bits compared, no mismatch | route-16, `make scan-check` | met |
+| released views equal the rebuilt ones | equal, Liberty within 1% | LEF equal, no entry of the four models differs | route-16 sign-off, `rebuilt` | met |
+| `make signoff` from a clean checkout | passes | route-15, a clean checkout of 95b71bc: flow to GDS, then SIGNOFF FAIL on the port-register skew (exit 2, 3 h 20 min); route-16, the ECO of 7498cfe on its routed database and `make signoff-checks` at 3b4d319: exit 0, SIGNOFF PASS, every own check and planted fault as required | route-15 and route-16 | met in two runs, not in one |
 | four-state simulation, no control output unknown after reset | passes | passes on the RTL | `make xprop-check`, in CI | met |
-| DRC, LVS, routing | clean | clean (the deck ran on 69 of the die's 345 windows, as the command draws them; markers in rules that stock blocks break are not judged) | route-14 sign-off | met |
-| starting utilization, aspect | 54%, 1.6:1 | 54% at floorplan, 1.6:1 core (223.7 x 139.6 um) | route-02 | met |
-| cells | about 50,000 planned, ceiling 100,000 | 70,903 synthesized (`LANES` = 2) | route-14 sign-off | recorded in the specification, Sizing |
+| DRC, LVS, routing | clean | clean (the deck ran on 69 of the die's 345 windows, as the command draws them; markers in rules that stock blocks break are not judged) | route-16 sign-off | met |
+| starting utilization, aspect | 54%, 1.6:1 | 54% at floorplan (`CORE_UTILIZATION`), 1.6:1 core (223.776 x 139.86 um) | route-15 floorplan, core from route-16 sign-off | met |
+| cells | about 50,000 planned, ceiling 100,000 | 70,939 synthesized (`LANES` = 2) | route-16 sign-off | recorded in the specification, Sizing |
 
 The pending list [signoff/pending](signoff/pending) is empty. The run records are in
-[runs/runs.rst](runs/runs.rst), and the main figures of route-11's sign-off (route-14's equal them) in
+[runs/runs.rst](runs/runs.rst), and the main figures of route-16's sign-off in
 [runs/signoff.csv](runs/signoff.csv) (written by `signoff run --record`).
 
 ## Layout of the repository
