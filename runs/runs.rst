@@ -250,3 +250,15 @@ route-05 to route-09 had 91.8 ps at SS.
      - clean
      - skew 75.9 ps at SS, 55.1 ps at FF
      - ``route-16-port-registers.rst``
+   * - route-17
+     - the flow from a clean checkout of 7498cfe; ``make signoff-checks SIGNOFF_FLAGS=--release`` at
+       62a725d
+     - same routed database and final DEF as route-16; SIGNOFF PASS with 30 checks under the release
+       bars (``record`` among them), every own check and planted fault as required
+     - +10.1 (SS)
+     - 0
+     - +6.6 (FF)
+     - 0
+     - clean
+     - as route-16
+     - ``route-17-clean-release.rst``

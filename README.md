@@ -24,7 +24,11 @@ Route-16 is route-15's routed database (`make signoff` from a clean checkout of 
 [run record](runs/route-15-repaired-rtl.rst)) taken through the ECO, fill and finish of commit
 7498cfe, which adds the port-register step to the ECO; the flow up to detailed routing is the same
 in both commits. The committed views in [views/](views/) are route-16's and equal the ones its
-sign-off rebuilt, and [runs/signoff.csv](runs/signoff.csv) holds its figures.
+sign-off rebuilt, and [runs/signoff.csv](runs/signoff.csv) holds its figures. Route-17 ran the flow
+from a clean checkout of 7498cfe and got the same routed database and final DEF byte for byte, then
+`make signoff-checks SIGNOFF_FLAGS=--release` at 62a725d: SIGNOFF PASS with 30 checks under the
+release bars, `record` and `rebuilt` among them, and every own check and planted fault as required
+([run record](runs/route-17-clean-release.rst)).
 
 The RTL of 95b71bc repairs three faults of release 1.0: the correlators use the Ga128 and Gb128 of
 IEEE 802.11ad, the register port keeps a held copy of the configuration that a `clk_cfg` reset
@@ -65,8 +69,8 @@ Open and thin points, none of them a failed check:
 - The ECO's port-register step finds 746 port registers where sign-off counts 772. It reads the
   worst path of each endpoint at SS only, and sign-off each corner apart; the 26 were not traced.
   Sign-off's spread over its 772 is 36.1 ps at SS against 44.45.
-- route-16 was signed off with `make signoff-checks` on route-15's routed database; no single
-  `make signoff` from a clean checkout of 3b4d319 has run.
+- No single `make signoff` has run from a clean checkout of the present commit: route-17 ran the
+  flow at 7498cfe and its checks at 62a725d, which differ in views, documents and run records only.
 - The window of review finding A7 does not occur with two lanes, so no run can show
   `eq_wt_valid` falling at an uncounted first write; the `backpressure` run reads across the first
   weight write.
@@ -98,7 +102,7 @@ are in its [run record](runs/route-14-release.rst).
 | workload power | recorded | 78.7 mW at TT | route-16 sign-off | recorded |
 | scan shift through every chain | passes | 16 chains, 21,568 bits compared, no mismatch | route-16, `make scan-check` | met |
 | released views equal the rebuilt ones | equal, Liberty within 1% | LEF equal, no entry of the four models differs | route-16 sign-off, `rebuilt` | met |
-| `make signoff` from a clean checkout | passes | route-15, a clean checkout of 95b71bc: flow to GDS, then SIGNOFF FAIL on the port-register skew (exit 2, 3 h 20 min); route-16, the ECO of 7498cfe on its routed database and `make signoff-checks` at 3b4d319: exit 0, SIGNOFF PASS, every own check and planted fault as required | route-15 and route-16 | met in two runs, not in one |
+| `make signoff` from a clean checkout | passes | the flow from a clean checkout of 7498cfe (2 h 54 min, the same database as route-16), then `make signoff-checks SIGNOFF_FLAGS=--release` at 62a725d: exit 0, SIGNOFF PASS (30 checks under the release bars), every own check and planted fault as required (56 min) | route-17 | met, flow and checks at two commits that differ in views and documents only |
 | four-state simulation, no control output unknown after reset | passes | passes on the RTL | `make xprop-check`, in CI | met |
 | DRC, LVS, routing | clean | clean (the deck ran on 69 of the die's 345 windows, as the command draws them; markers in rules that stock blocks break are not judged) | route-16 sign-off | met |
 | starting utilization, aspect | 54%, 1.6:1 | 54% at floorplan (`CORE_UTILIZATION`), 1.6:1 core (223.776 x 139.86 um) | route-15 floorplan, core from route-16 sign-off | met |
