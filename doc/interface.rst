@@ -346,7 +346,7 @@ Send
 Return
 ------
 
-* ``fft_rx_ready`` is high only in the return phase, which starts at most 81 + 8 x ``FFT_SHIFT``
+* ``fft_rx_ready`` is high only in the return phase, which starts at most 82 + 8 x ``FFT_SHIFT``
   cycles after tap 127 has transferred, stall cycles excluded, because it waits for the serial
   scaling of Rn. The FFT must therefore take all 128 taps of a frame before any of its bins is
   taken.
