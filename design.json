@@ -48,7 +48,7 @@
       "+test=traffic",
       "+test=backpressure",
       "+test=sram_stalls",
-      "+test=sram_stalls +seed=4",
+      "+test=sram_stalls,front_timing +seed=4",
       "+test=limits,standard_pair",
       "+test=cfg_reset_start"
     ]

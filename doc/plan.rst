@@ -936,6 +936,9 @@ weight words bit-exactly against the model, and Rn through the weights.
    * - ``sram_stalls`` (seeds 1 and 4)
      - single and paired equalizer stalls at random spacing through whole fields, so that stalls
        follow every kind of SRAM read (cases ``single_path`` and ``tx1_silent``)
+   * - ``front_timing`` (after ``sram_stalls`` in the seed 4 run)
+     - one field of ``multipath_a`` with the equalizer idle and ``fft_tx_ready`` high throughout,
+       so that its tap 127 is timed from capture beat 1023; the run fails if that frame is not timed
    * - ``limits``, then ``standard_pair`` (one run)
      - cases ``full_scale``, ``noise_start_0`` and ``noise_start_127``, then a field built in the
        testbench (``rank_one``: the ``zero_input`` capture, LOADING 0, one rank-one bin repeated 512
@@ -959,7 +962,10 @@ weight words bit-exactly against the model, and Rn through the weights.
 Every run checks the through-bus (each beat out exactly one cycle later, also across both resets),
 the outputs held in each reset, the equalizer read latency and the absence of X on control
 outputs after reset. A read requested with ``eq_wt_valid`` high in that cycle and the next must
-return the word of the last completed field.
+return the word of the last completed field. In a field with ``fft_tx_ready`` high and no stall
+cycle from the cycle after capture beat 1023 to the transfer of tap 127, tap 127 must transfer
+2,318 cycles after beat 1023, as Processing of a field states; each run prints how many tap frames
+it timed so and how many it left untimed.
 
 The ``cfg_reset_start`` run places its resets around the take by holding back bin 511 of the
 running field. The delay from bin 511 to ``eq_wt_valid`` is fixed, so the testbench can pick the
@@ -1017,6 +1023,10 @@ Known weaknesses of the verification:
   of the RTL's internal signals, run in a scratch build that is not kept in the project, counted no
   such cycle in the ``backpressure``, ``sram_stalls``, ``limits`` and ``cfg_reset_start`` runs. The ``backpressure`` run reads bin 1 on both sides of
   the first weight write, but no run can show that ``eq_wt_valid`` falls at an uncounted write.
+* The front's cycle count is checked only in fields with no stall and ``fft_tx_ready`` high from
+  capture beat 1023 to tap 127 (``front_timing`` and ``cfg_reset_start`` have such fields). With
+  stalls or gaps in ``fft_tx_ready`` the count is not fixed, since the link follows its own
+  handshake and a stall in the send need not delay tap 127, and no bound is checked on it.
 * The register-port master runs in tasks. In Verilator a nonblocking assignment made after
   ``@(posedge clk_cfg)`` in a task is seen by the design at that same edge, so the port's inputs
   in effect change just before the edge. No check depends on the exact ``cfg_ack`` latency, and

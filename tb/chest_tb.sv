@@ -451,6 +451,30 @@ module chest_tb;
     end
   endfunction
 
+  // FRONT TIMING CHECK
+  // Called in the cycle in which tap 127 transfers.
+  function automatic void judge_front_timing();
+    int elapsed;
+    if (!front_timed) begin
+      return;
+    end
+    front_timed = 1'b0;
+    elapsed = cycle - front_close;
+    if (front_stalls == 0 && front_ready_low == 0) begin
+      front_exact++;
+      $display("cycle %0d: tap 127 of %s transferred %0d cycles after capture beat 1023, no stall, fft_tx_ready high",
+               cycle, case_name(field_case), elapsed);
+      if (elapsed != FRONT_CYCLES) begin
+        report_error($sformatf("tap 127 of %s transferred %0d cycles after capture beat 1023 with no stall and fft_tx_ready high, expected %0d",
+                               case_name(field_case), elapsed, FRONT_CYCLES));
+      end
+    end else begin
+      front_loose++;
+      $display("cycle %0d: tap 127 of %s transferred %0d cycles after capture beat 1023, %0d stall cycles, fft_tx_ready low in %0d cycles (not timed)",
+               cycle, case_name(field_case), elapsed, front_stalls, front_ready_low);
+    end
+  endfunction
+
   // TEST CONTROLS
   // Written by the test sequence only, read by the interface models.
   int  source_rate = 90;                      // percent of cycles a new capture beat is offered
@@ -507,6 +531,17 @@ module chest_tb;
   realtime bb_edge_time = 0;
   realtime bb_period = 0;
   int  last_weights_case = -1;                // weights behind eq_wt_valid, -1 if not known
+
+  // FRONT TIMING
+  // With fft_tx_ready high and no stall cycle from capture beat 1023 on, tap 127 transfers FRONT_CYCLES cycles
+  // after beat 1023 (the specification, Processing of a field).
+  localparam int FRONT_CYCLES = 2318;
+  bit  front_timed = 1'b0;                    // beat 1023 has transferred, tap 127 not yet
+  int  front_close = 0;                       // cycle in which beat 1023 transferred
+  int  front_stalls = 0;                      // stall cycles since then
+  int  front_ready_low = 0;                   // cycles since then with fft_tx_ready low
+  int  front_exact = 0;                       // fields timed against FRONT_CYCLES
+  int  front_loose = 0;                       // fields with a stall or fft_tx_ready low, not timed
 
   // CAPTURE SOURCE STATE
   int  source_queue [$];
@@ -625,6 +660,7 @@ module chest_tb;
     dut_aligned = 1'b0;
     cap_count = 0;
     capture_close_cycle = cycle;
+    front_timed = 1'b0;
     rx_window = 1'b0;
     if (pending_valid) begin
       open_pending();
@@ -822,6 +858,10 @@ module chest_tb;
         cap_count++;
         if (cap_count == 1024) begin
           capture_close_cycle = cycle;
+          front_timed = 1'b1;
+          front_close = cycle;
+          front_stalls = 0;
+          front_ready_low = 0;
         end
       end
       source_index++;
@@ -857,7 +897,16 @@ module chest_tb;
     // Outputs mean nothing before the first reset has acted, since a netlist starts from any state.
     tx_transfer = bb_started && fft_tx_valid === 1'b1 && fft_tx_ready;
     rx_transfer = bb_started && fft_rx_valid && fft_rx_ready === 1'b1;
+    if (front_timed && cycle > front_close) begin
+      if (history_req[(cycle + 7) % 8] && bb_quiet) begin
+        front_stalls++;
+      end
+      if (fft_tx_ready !== 1'b1) begin
+        front_ready_low++;
+      end
+    end
     if (fft_flush === 1'b1) begin
+      front_timed = 1'b0;
       tx_in_frame = 1'b0;
       tx_index = 0;
       rx_pending = 1'b0;
@@ -890,6 +939,7 @@ module chest_tb;
             if (field_case >= STANDARD_PAIR) begin
               judge_standard_frame(field_case);
             end
+            judge_front_timing();
             tx_in_frame = 1'b0;
             frames_sent++;
             rx_pending = 1'b1;
@@ -1468,6 +1518,8 @@ module chest_tb;
   task automatic finish_run();
     $display("fields done %0d, aborted %0d, weight words verified %0d, reads checked %0d (%0d with the old word promised), through-bus beats %0d",
              fields_done, fields_aborted, words_verified, reads_checked, promised_reads, thru_beats);
+    $display("tap frames timed from capture beat 1023: %0d, not timed for stalls or fft_tx_ready low: %0d", front_exact,
+             front_loose);
     if (readback_active) begin
       report_error("weight readback not finished");
     end
@@ -1820,6 +1872,24 @@ module chest_tb;
              STANDARD_PATHS, standard_path_worst, PATH_TAP_TOLERANCE, standard_zero_worst, ZERO_TAP_BOUND);
   endtask
 
+  // One field with the equalizer idle and fft_tx_ready high throughout, so that its tap 127 is timed from capture
+  // beat 1023. Counts are relative, so the test may follow another in a chain.
+  task automatic test_front_timing();
+    int done_before;
+    int exact_before;
+    eq_mode = EQ_IDLE;
+    tx_mode = TX_ALWAYS;
+    rx_mode = RX_STREAM;
+    done_before = fields_done;
+    exact_before = front_exact;
+    start_field(MULTIPATH_A, 1'b1);
+    wait_fields_done(done_before + 1);
+    if (front_exact != exact_before + 1) begin
+      report_error($sformatf("front_timing: %0d tap frames timed from capture beat 1023, expected 1",
+                             front_exact - exact_before));
+    end
+  endtask
+
   // CLK_CFG RESET AROUND A START
   // A withdrawn start gives no field or one field on the written values. Both cases below are written with 127,
   // 256 and 3, which differ from the defaults in every register. These are noise_start_127's own values, so its
@@ -2150,6 +2220,7 @@ module chest_tb;
         "sram_stalls":     test_sram_stalls();
         "limits":          test_limits();
         "standard_pair":   test_standard_pair();
+        "front_timing":    test_front_timing();
         "cfg_reset_start": test_cfg_reset_start();
         default:           report_error({"unknown test ", names[i]});
       endcase
