@@ -69,6 +69,10 @@ Open and thin points, none of them a failed check:
 - The ECO's port-register step finds 746 port registers where sign-off counts 772. It reads the
   worst path of each endpoint at SS only, and sign-off each corner apart; the 26 were not traced.
   Sign-off's spread over its 772 is 36.1 ps at SS against 44.45.
+- The bench after route-16's sign-off also times tap 127 from capture beat 1023 in fields with no
+  stall and `fft_tx_ready` high (run `sram_stalls,front_timing`, seed 4). Its runs on the RTL pass
+  (`signoff run --only lock,design,bench,coverage,mutants`, and in CI); its runs on the synthesized
+  and routed netlists have not been made.
 - No single `make signoff` has run from a clean checkout of the present commit: route-17 ran the
   flow at 7498cfe and its checks at 62a725d, which differ in views, documents and run records only.
 - The window of review finding A7 does not occur with two lanes, so no run can show
