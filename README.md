@@ -74,7 +74,9 @@ Open and thin points, none of them a failed check:
   (`signoff run --only lock,design,bench,coverage,mutants`, and in CI); its runs on the synthesized
   and routed netlists have not been made.
 - No single `make signoff` has run from a clean checkout of the present commit: route-17 ran the
-  flow at 7498cfe and its checks at 62a725d, which differ in views, documents and run records only.
+  flow at 7498cfe and its checks at 62a725d, which differ in views, documents and run records only;
+  the commits after 62a725d change documents, run records, the bench and its run list in
+  `design.json`, not the RTL or the flow.
 - The window of review finding A7 does not occur with two lanes, so no run can show
   `eq_wt_valid` falling at an uncounted first write; the `backpressure` run reads across the first
   weight write.
