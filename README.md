@@ -71,8 +71,11 @@ Open and thin points, none of them a failed check:
   Sign-off's spread over its 772 is 36.1 ps at SS against 44.45.
 - The bench after route-16's sign-off also times tap 127 from capture beat 1023 in fields with no
   stall and `fft_tx_ready` high (run `sram_stalls,front_timing`, seed 4). Its runs on the RTL pass
-  (`signoff run --only lock,design,bench,coverage,mutants`, and in CI); its runs on the synthesized
-  and routed netlists have not been made.
+  (`signoff run --only lock,design,bench,coverage,mutants`, and in CI). On the synthesized netlist
+  of a clean checkout of 905d91a (70,939 cells, as route-16's), `signoff run --only gatesim` passed
+  all 48 runs (12 runs from three random starts and from all ones; `cfg_reset_start` times 37
+  frames, `sram_stalls,front_timing` one) and stopped at the final netlist, which that checkout had
+  not yet built. The runs on the routed netlist have not been made.
 - No single `make signoff` has run from a clean checkout of the present commit: route-17 ran the
   flow at 7498cfe and its checks at 62a725d, which differ in views, documents and run records only;
   the commits after 62a725d change documents, run records, the bench and its run list in
